@@ -154,16 +154,49 @@ $(addprefix route-,$(LEVELS)): route-%: build/pnr/%/final.def
 
 $(addprefix gds-,$(LEVELS)): gds-%: build/pnr/%/final.gds
 
-build/pnr/%/final.def: build/pnr/%/placed.def
+# The base layout of every level: tree, routing and the stock final report.
+build/pnr/%/routed.def: build/pnr/%/placed.def
 	rm -f $(PNR_RESULTS)/4_* $(PNR_RESULTS)/5_* $(PNR_RESULTS)/6_* build/pnr/$*/final.gds
 	$(route_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
 		FLOW_ROOT=$(CURDIR) do-cts do-route do-finish
 	cp $(PNR_RESULTS)/6_final.def $@
 
+# ECO ON THE ROUTED LAYOUT
+# A level with edits in flow/eco/LEVEL.tcl gets them on its routed base, in the flow variant
+# eco (flow/eco/eco.tcl), and its final DEF, netlist and GDS come from that variant. The base
+# stays as it was, so that a change to the edits reruns only this stage.
+ECO_LEVELS := wismar_ce
+ECO_VARIANT := eco
+final_variant = $(if $(filter $(1),$(ECO_LEVELS)),$(ECO_VARIANT),base)
+FINAL_RESULTS = build/pnr/$*/results/asap7/$*/$(call final_variant,$*)
+ECO_RESULTS = build/pnr/$*/results/asap7/$*/$(ECO_VARIANT)
+
+$(addprefix build/pnr/,$(addsuffix /final.def,$(filter-out $(ECO_LEVELS),$(LEVELS)))): \
+		build/pnr/%/final.def: build/pnr/%/routed.def
+	cp $< $@
+
+$(addprefix build/pnr/,$(addsuffix /final.def,$(ECO_LEVELS))): \
+		build/pnr/%/final.def: build/pnr/%/routed.def flow/eco/eco.tcl flow/eco/%.tcl
+	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(ECO_VARIANT))
+	rm -f build/pnr/$*/final.gds
+	mkdir -p $(ECO_RESULTS)
+	cp $(PNR_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_base.odb
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_base.sdc
+	cp $(PNR_RESULTS)/6_final.spef $(ECO_RESULTS)/6_1_base.spef
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_base.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_base.sdc $(ECO_RESULTS)/6_final.sdc
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	cp $(ECO_RESULTS)/6_final.def $@
+
 build/pnr/%/final.gds: build/pnr/%/final.def
 	$(route_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
-		FLOW_ROOT=$(CURDIR) do-gds
-	cp $(PNR_RESULTS)/6_final.gds $@
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(call final_variant,$*) do-gds
+	cp $(FINAL_RESULTS)/6_final.gds $@
 
 # PARTITION VIEWS
 # The abstract and the timing views of each routed partition, which the top is laid out on and
@@ -199,7 +232,7 @@ build/pnr/wismar_ce/final.gds: $(foreach partition,$(PARTITIONS),build/pnr/$(par
 	$(addprefix layout-checks-,$(LEVELS)) flat-timing ir-share signoff signoff-levels signoff-scripts
 
 build/pnr/%/final.v: build/pnr/%/final.def
-	cp $(PNR_RESULTS)/6_final.v $@
+	cp $(FINAL_RESULTS)/6_final.v $@
 
 SCAN_DIR := build/scan
 
@@ -219,7 +252,7 @@ scan-shift-wismar_ce: build/pnr/wismar_ce/final.v $(addprefix scan-shift-,$(PART
 SIGNOFF_DIR := build/signoff
 
 flat-timing:
-	TOOL_THREADS=$(TOOL_THREADS) LAYOUT_TOOL=$(LAYOUT_TOOL) tools/flat_timing.sh --out build/flat_timing \
+	TOOL_THREADS=$(TOOL_THREADS) tools/flat_timing.sh --out build/flat_timing \
 		$(SIGNOFF_DIR)/wismar_ce $(SIGNOFF_DIR)/ce_segment $(SIGNOFF_DIR)/ce_tracker
 
 $(addprefix clock-report-,$(PARTITIONS)): clock-report-%:
