@@ -6,7 +6,7 @@ cd "$root"
 
 out=build/flat_timing
 modes="func shift"
-jobs=2
+jobs=4
 no_spef=0
 runs=()
 while [ $# -gt 0 ]; do
@@ -24,7 +24,8 @@ if [ ${#runs[@]} -lt 2 ]; then
   exit 2
 fi
 
-router=${LAYOUT_TOOL:-laypnr}
+# The timer is sign-off's own, OpenSTA, one corner and one mode a session.
+timer=${FLAT_TIMER:-sta}
 threads=${TOOL_THREADS:-4}
 unannotated_limit=${FLAT_UNANNOTATED_LIMIT:-10}
 corners="SS FF"
@@ -36,7 +37,7 @@ die() {
   exit 2
 }
 
-command -v "$router" > /dev/null || die "the router ($router) is not on PATH"
+command -v "$timer" > /dev/null || die "the timer ($timer) is not on PATH"
 
 # INPUTS
 # A run is a level's sign-off output folder (layout/final.v, parasitics/CORNER.spef). A dry
@@ -138,7 +139,7 @@ for mode in $modes; do
       FLAT_TOP_SPEF=$top_spef FLAT_PARTITIONS=$partitions \
       FLAT_LIBERTY="${liberty[$corner]}" FLAT_SDC=$root/constraints/$top.$mode.sdc \
       FLAT_UNANNOTATED_LIMIT=$unannotated_limit FLAT_LINK_OPTIONS=-no_black_boxes \
-      "$router" -exit -no_init -no_splash -threads $session_threads "$root/tools/flat_timing.tcl" \
+      "$timer" -exit -no_init -no_splash -threads $session_threads "$root/tools/flat_timing.tcl" \
       > "$dir/session.log" 2>&1 &
     pids+=($!)
     dirs+=("$dir")

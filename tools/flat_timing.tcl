@@ -29,19 +29,16 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 
 # LINK
-# A failed link is tried again with empty boxes, only to name what is missing.
+# A module without a netlist or a Liberty view stops the link, and the link's warnings name it.
 set top $::env(FLAT_TOP)
-if { [catch { link_design {*}$::env(FLAT_LINK_OPTIONS) $top } linked] || $linked eq "0" } {
-  set missing {}
-  if { ![catch { link_design $top }] } {
-    foreach cell [get_cells -quiet *] {
-      set master [get_property $cell ref_name]
-      if { ![get_property $cell is_hierarchical] && ![llength [get_lib_cells -quiet */$master]] } {
-        lappend missing $master
-      }
-    }
+set linked [with_output_to_variable link_text [list link_design {*}$::env(FLAT_LINK_OPTIONS) $top]]
+puts $link_text
+if { $linked ne "1" } {
+  set missing [lsort -unique [lmap { whole name } [regexp -all -inline -line {module (\S+) not found} $link_text] { set name }]]
+  if { ![llength $missing] } {
+    fail "$top does not link: $linked"
   }
-  fail "$top does not link: no netlist or Liberty view of [join [lsort -unique $missing] {, }]"
+  fail "$top does not link: no netlist or Liberty view of [join $missing {, }]"
 }
 
 # PARTITION INSTANCES
@@ -92,7 +89,7 @@ if { $with_spef } {
         fail "report_parasitic_annotation names $name, which is not in the design"
       }
       set net [get_nets -quiet -of_objects $driver]
-      if { ![llength $net] } continue
+      if { ![llength $net] || $net eq "NULL" } continue
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
       if { [llength $loads] + [llength $outputs] } {
@@ -130,6 +127,8 @@ if { [llength $sram_cells] } {
 # CONSTRAINED ENDPOINTS
 # An endpoint bounded only by set_max_delay (the reset synchronizer's first stage) is listed
 # by check_setup, so it counts as constrained when a checked path reaches it.
+# OpenSTA's with_output_to_variable runs its body in a scope of its own, so each body below is
+# a command list with its values already in it.
 with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
 set unconstrained {}
 set bounded {}
@@ -145,9 +144,14 @@ foreach line [split $text \n] {
     set section ""
   } elseif { $section eq "endpoints" && [string trim $line] ne "" } {
     set name [string trim $line]
-    with_output_to_variable paths {
-      report_checks -to [get_pins -quiet $name] -path_delay max -format end
+    set endpoint [get_pins -quiet $name]
+    if { ![llength $endpoint] } {
+      set endpoint [get_ports -quiet $name]
     }
+    if { ![llength $endpoint] } {
+      fail "check_setup names $name, which is not in the design"
+    }
+    with_output_to_variable paths [list report_checks -to $endpoint -path_delay max -format end]
     if { [regexp {\((MET|VIOLATED)\)} $paths] } {
       lappend bounded $name
     } else {
@@ -170,13 +174,15 @@ if { $unclocked } {
 foreach { side check } { max setup min hold } {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
-  with_output_to_variable json {
-    report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format json
-  }
+  with_output_to_variable text \
+    [list report_checks -path_delay $side -group_path_count 1 -sort_by_slack -format full]
   set from ""
   set to ""
-  regexp {"startpoint": "([^"]*)"} $json -> from
-  regexp {"endpoint": "([^"]*)"} $json -> to
+  regexp -line {^Startpoint: (\S+)} $text -> from
+  regexp -line {^Endpoint: (\S+)} $text -> to
+  if { $from eq "" || $to eq "" } {
+    fail "the worst $check path names no start or end point"
+  }
   record $check [format %.2f $worst] [format %.2f $total] $from $to
 }
 
