@@ -97,10 +97,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 # The registers on port paths must arrive within 30 ps of the mean, at every corner.
 export CLOCK_SKEW_LIMIT = 25
 export HOLD_SLACK_MARGIN = 10
-# The top's deep tree, balanced at SS against each partition's insertion delay, clocks its
-# registers later against the partitions at FF than at SS, because its long wires speed up less
-# than the partitions' buffers. About 1,700 port and partition-output paths then need hold
-# buffers, more than the repair's default share of the cells.
+# The top's deep tree clocks its own registers after the partitions' (by 19 ps at SS and 10 ps
+# at FF against the mean of all registers, run R11, flat timing), so with 8 ps of hold
+# uncertainty about 1,700 port and partition-output paths need hold buffers, more than the
+# repair's default share of the cells.
 export HOLD_REPAIR_ARGS = -max_buffer_percent 60
 
 # PORT BUFFERS
