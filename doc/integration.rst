@@ -29,7 +29,10 @@ Ports and budgets
 * Input budget on ``tone_*``: 330 ps after the clock at the macro's registers.
   Output budget on ``matrix_*``: 400 ps, and the same input budget on
   ``matrix_segS_ready``. Port delays count from the mean clock arrival at the
-  port registers.
+  registers: the top's own at the top's sign-off, and all of the macro's,
+  partitions included, in flat timing. The macro's own registers trail the
+  mean of all of them by up to 19 ps (SS) and 10 ps (FF), and the layout
+  meets hold and setup with either (run R12).
 * Drivers and loads assumed at every port: ``BUFx4_ASAP7_75t_L`` and 10 fF.
 * In shift mode every port has 3.0 ns on each side.
 

@@ -253,11 +253,22 @@ routing left over its adjusted capacity.
      - 0
      - 588.06 x 294.03 um
      - Clock trees and routing of every level
+   * - R12
+     - f7836b5
+     - wismar_ce
+     - ECO on R11's routed layout, GDS, whole sign-off (pass)
+     - +59.6
+     - 0
+     - +12.8
+     - not recorded
+     - 0
+     - 588.06 x 294.03 um
+     - ECO on the top's routed layout
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
-``wismar_ce_routed.png`` (R11), ``ce_segment_routed.png`` and
+``wismar_ce_routed.png`` (R12), ``ce_segment_routed.png`` and
 ``ce_tracker_routed.png`` (R9), all drawn by ``scripts/layout_picture.py``.
 From R4 on the timing columns are the flow's own figures after routing, with
-extracted parasitics; the sign-off figures of R9 and R11 are in the run record
+extracted parasitics; the sign-off figures of R9 and R12 are in the run record
 Sign-off of every level.

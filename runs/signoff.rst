@@ -1,15 +1,18 @@
 Sign-off of every level
 =======================
 
-Run R9 was judged by one whole ``signoff run`` of each level with
-``--record``, so that ``runs/signoff.csv`` holds the main figures of each.
+Runs R9 (partitions) and R12 (top) were judged by one whole ``signoff run``
+of each level with ``--record``, so that ``runs/signoff.csv`` holds the main
+figures of each.
 The two partitions ran side by side, each in its own output folder, and the
-top after them.
-The partitions passed.
-The top's run, on R11, passed every check that ended, and its DRC was still
-running when the session closed (see below).
+top after them, alone.
+Every level passed.
 The RTL is that of commit f7836b5, the partitions' flow that of commit
-dbb8b0e and the top's that of commit 82b4bcd.
+dbb8b0e, the top's that of commit 82b4bcd, and the top's ECO stage that of
+commit 33934a0 (run record ECO on the top's routed layout).
+A clean clone of commit 35ece94 rebuilt every level's final DEF, netlist,
+partition views and GDS identical to the ones signed off (the GDS apart from
+the dates in its headers).
 
 Segment
 -------
@@ -61,32 +64,36 @@ Top
 The first run on R9's top found two slew misses and the unlisted reset
 crossing, and was stopped (run record Clock trees and routing of every
 level).
-The run on R11 gave::
+A run on R11 passed every check that ended, but its DRC had read 216 of the
+354 windows when the session closed, and a second one was stopped in its DRC
+once R12 was built, so R11 has no verdict.
+The run on R12 gave, on eleven jobs::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        36 of 36 items passed
-    PASS  structure    6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
     PASS  crossings    3 of 3 items passed
-    PASS  routing      6 of 6 items passed
-    PASS  clocks       10 of 10 items passed
+    PASS  equiv        6 of 6 items passed
     PASS  rtl          6 of 6 items passed
+    PASS  clocks       10 of 10 items passed
     PASS  bench        15 of 15 items passed
-    PASS  macros       11 of 11 items passed
     PASS  coverage     3 of 3 items passed
+    PASS  macros       11 of 11 items passed
     PASS  gatesim      24 of 24 items passed
     PASS  ir           2 of 2 items passed
-    PASS  mutants      2 of 2 items passed
-    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed, 1603 s
+    PASS  lvs          7 of 7 items passed, 2810 s
+    PASS  drc          3 of 3 items passed, 6679 s
+    PASS  levels       2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS wismar_ce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The other checks that ended (lock, size, parasitics, corners, design,
-placement, grid, exceptions, constrained, sdc, power) passed too.
-DRC splits the top into 354 windows and read about four a minute on eight
-jobs, so it needed well over an hour.
-It had read 216 of the windows after 53 minutes, when the session closed, and gave no verdict on them.
-The checks that follow DRC (levels, goals, faults, record) did not run, so
-the top has no verdict and no row in ``runs/signoff.csv``, and its figures
-below are read from the run's own reports rather than from its summary.
+The checks not shown (lock, placement, size, structure, parasitics, grid,
+corners, design, constrained, exceptions, sdc, routing, power) passed too.
+The worst setup path at SS runs from ``matrix_seg2_ready`` into
+``u_output_buffer2.ring_count[1]`` through one of the ECO's hold buffers
+(+69.4 ps), and the worst hold path at FF runs between two registers of
+``u_output_buffer0`` (+13.0 ps).
+DRC was most of the run: 354 windows in about 75 minutes.
 
 Figures
 -------
@@ -101,11 +108,11 @@ Figures
    * - Setup at SS, func
      - +21.1 ps
      - +17.8 ps
-     - +74.2 ps
+     - +69.4 ps
    * - Hold at FF, func and shift
      - +8.2 ps
      - +8.5 ps
-     - +2.2 ps
+     - +13.0 ps
    * - Setup at SS, shift
      - +2,753 ps
      - +2,752 ps
@@ -113,11 +120,11 @@ Figures
    * - Mean clock arrival at the registers, SS
      - 319 ps
      - 276 ps
-     - 638 ps (the project's clock report)
+     - 638 ps
    * - Register skew, SS
      - 20.0 ps
      - 19.0 ps
-     - 23.8 ps (the project's clock report)
+     - 23.8 ps (the project's clock report; sign-off's own skew figure is 25.1 ps)
    * - Static IR drop (limit 1.5%)
      - 0.35% (2.4 mV)
      - 0.08% (0.6 mV)
@@ -125,19 +132,19 @@ Figures
    * - Power of the workload
      - 32.5 mW, of which 26.6 mW are the SRAMs
      - 0.89 mW
-     - not read
+     - 133.2 mW with the partitions' own, of which 2.2 mW are the top's
    * - Cells placed (synthesized)
      - 77,881 (66,200)
      - 25,090 (21,681)
-     - 10,801 (4,054)
+     - 10,976 (4,054)
    * - Utilization
      - 52.2%
      - 70.0%
-     - not read
+     - 84.0% with the partitions
    * - Coverage, lines and branches
      - 98.2%, 97.5%
      - 99.3%, 99.2%
-     - 98.7%, 98.2% (CI run on the same RTL)
+     - 98.7%, 98.2%
    * - Mutants caught, all and control
      - 27 of 30, 16 of 20
      - 27 of 30, 16 of 20
@@ -145,13 +152,14 @@ Figures
    * - DRC and router markers
      - 0 and 0
      - 0 and 0
-     - DRC not finished, 0 router markers
+     - 0 and 0
 
 The IR drop is the sign-off command's, fed at each level's own supply pins
 (M6 on the segment, M5 on the tracker, M7 on the top), with each partition's
 own power in the top's analysis.
-Top and worst partition together drop 0.93% against the 3% a rail;
-``make ir-share`` reads the top's summary, which the unfinished run did not
-write, so that sum is taken by hand from the reports.
-The mean arrival and skew are the sign-off command's, and the project's
-clock report on the same parasitics gives the same mean within 0.1 ps.
+Top and worst partition together drop 0.92% (VSS) and 0.89% (VDD) against
+the 3% a rail (``make ir-share``).
+The mean arrival and skew are the sign-off command's. The project's clock
+report on the same parasitics gives the same mean within 0.1 ps; its skew is
+the spread of the register arrivals at SS, where sign-off's is its own
+measure.
