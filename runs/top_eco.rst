@@ -64,9 +64,11 @@ variant ``eco``.
 
 The edit gives every endpoint of an input path at least 20 ps of hold slack
 at FF and 30 ps at SS in the top's own timing: the offsets above plus a guard
-of about 10 ps, which covers the flow's extraction against sign-off's (the
-flow read -3.7 ps at FF on R11's worst input path, where sign-off read
-+2.2 ps).
+of about 10 ps, which covers the flow's timer and extraction against
+sign-off's. With the constraints read again as the stage reads them, the
+flow's timer gave R11's worst input path (``scan_in[11]`` into
+``u_output_buffer1.head_beat[14]``) -3.7 ps at FF, where sign-off's worst
+hold slack on R11 was +2.2 ps.
 An endpoint gets a ``BUFx2`` in front of its pin where its setup slack at SS
 is at least 40 ps, and the rounds repeat until none is left under the margin.
 

@@ -6,8 +6,9 @@
 # flat timing (-13.1 ps at SS, -7.8 ps at FF, eleven endpoints). Each endpoint of an input path
 # therefore gets hold slack of at least the offset plus a guard in the top's own timing.
 #
-# The guard covers the gap between the flow's timer and extraction and sign-off's on these
-# paths: the flow read -3.7 ps at FF where sign-off read +2.2 ps on R11.
+# The guard of about 10 ps covers the gap between the flow's timer and extraction and
+# sign-off's: on R11 this stage's timing gave the worst input path -3.7 ps at FF, where
+# sign-off's worst hold slack was +2.2 ps.
 set margins {fast 20 slow 30}
 set guard_setup 40
 set buffer_cell BUFx2_ASAP7_75t_L
