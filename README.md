@@ -17,8 +17,9 @@ The figures come from runs R9 (partitions) and R12 (top): the RTL of commit
 f7836b5, at which the RTL is frozen, laid out by the flow of commit dbb8b0e
 and, for the top, 82b4bcd with the ECO stage of 33934a0, and judged by the
 sign-off command and the project's own scripts on that layout. A clean clone
-of commit 35ece94 rebuilds every one of these layouts identically. Setup and hold are the
-sign-off command's, with extracted parasitics at the slow (SS), typical and
+of commit 35ece94 rebuilds every one of these layouts identically (the GDS
+apart from the dates in its headers). Setup and hold are the sign-off
+command's, with extracted parasitics at the slow (SS), typical and
 fast (FF) corners in both modes. The runs are described in `runs/`.
 
 | Target | Specification | Measured | Run |
