@@ -56,3 +56,7 @@ max = 4096
 [[goal]]
 figure = "bench_ltf_latency_cycles"
 max = 24
+
+[[goal]]
+figure = "die_area_um2"
+max = 173000
