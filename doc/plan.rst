@@ -1060,3 +1060,22 @@ The RTL is frozen at commit f7836b5, the RTL of the routed run R9 and of the
 testbench cases for the review items.
 From here on an RTL change needs a reason from a report, a review item or a
 failing test, and its commit gives that reason.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Files
+     - Reason
+     - Change
+   * - ``ce_segment_sequencer.sv``, ``ce_smoothing_sweep.sv``
+     - The equivalence report of the segment listed an x constant in its
+       reference, so the check ran with the reference's unknowns as
+       don't-care.
+     - Six ``if`` / ``else if`` chains in clocked blocks, whose conditions
+       exclude each other, left their unused final branch as an open value
+       in the reference. Each chain is now two plain ``if`` statements in
+       reverse order, so the later write wins and the old priority stays.
+       The segment's equivalence check then runs with unknowns free and
+       passes.

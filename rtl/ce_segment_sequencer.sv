@@ -77,29 +77,35 @@ module ce_segment_sequencer
       symbol_index <= 3'd0;
       data_count <= 8'd0;
     end else begin
-      if (start_packet) begin
-        in_packet <= 1'b1;
-      end else if (lane_end) begin
+      // The later of two writes wins. The events exclude each other, and an
+      // else-if chain of them would leave an open value for its unused else.
+      if (lane_end) begin
         in_packet <= 1'b0;
       end
-
-      if (start_packet | lane_end) begin
-        data_seen <= 1'b0;
-      end else if (start_data) begin
-        data_seen <= 1'b1;
+      if (start_packet) begin
+        in_packet <= 1'b1;
       end
 
+      if (start_data) begin
+        data_seen <= 1'b1;
+      end
+      if (start_packet | lane_end) begin
+        data_seen <= 1'b0;
+      end
+
+      if (start_data | lane_end) begin
+        ltf_active <= 1'b0;
+      end
       if (start_ltf) begin
         ltf_active <= next_accepted;
         symbol_index <= next_symbol;
-      end else if (start_data | lane_end) begin
-        ltf_active <= 1'b0;
       end
 
+      if (start_data) begin
+        data_count <= data_count + 8'd1;
+      end
       if (start_packet | lane_end) begin
         data_count <= 8'd0;
-      end else if (start_data) begin
-        data_count <= data_count + 8'd1;
       end
     end
   end

@@ -98,12 +98,17 @@ module ce_smoothing_sweep
     if (!rst_n | packet_start) begin
       running <= 1'b0;
       slot <= 10'd0;
-    end else if (start) begin
-      running <= 1'b1;
-      slot <= 10'd0;
-    end else if (running) begin
-      running <= slot != 10'(SLOTS - 1);
-      slot <= slot + 10'd1;
+    end else begin
+      // The later write wins: start needs !running, and an else-if chain
+      // would leave an open value for its unused else.
+      if (running) begin
+        running <= slot != 10'(SLOTS - 1);
+        slot <= slot + 10'd1;
+      end
+      if (start) begin
+        running <= 1'b1;
+        slot <= 10'd0;
+      end
     end
   end
 
@@ -243,12 +248,16 @@ module ce_smoothing_sweep
     if (!rst_n | packet_start) begin
       window_valid <= 1'b0;
       window_tone <= 10'd0;
-    end else if (run_shift & !window_valid) begin
-      window_valid <= 1'b1;
-      window_tone <= 10'd1;
-    end else if (window_valid) begin
-      window_valid <= window_tone != 10'(TONES - 1);
-      window_tone <= window_tone + 10'd1;
+    end else begin
+      // The later write wins, as for the read slots.
+      if (window_valid) begin
+        window_valid <= window_tone != 10'(TONES - 1);
+        window_tone <= window_tone + 10'd1;
+      end
+      if (run_shift & !window_valid) begin
+        window_valid <= 1'b1;
+        window_tone <= 10'd1;
+      end
     end
   end
 
