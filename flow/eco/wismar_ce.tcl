@@ -1,26 +1,26 @@
-# TOP ECO: HOLD ON INPUT PATHS, WITH THE WHOLE DESIGN'S PORT BUDGETS
-# The top's constraints count its port budgets from the mean clock arrival at its own
-# registers. Flat timing counts them from the mean over every register of the design, partitions
-# included, and the top's own registers arrive later than that mean: by 19 ps at SS and 10 ps at
-# FF in run R11. An input path that met hold at the top with less slack than that missed it in
-# flat timing (-13.1 ps at SS, -7.8 ps at FF, eleven endpoints). Each endpoint of an input path
-# therefore gets hold slack of at least the offset plus a guard in the top's own timing.
+# TOP ECO: HOLD GUARD ON THE ROUTED LAYOUT
+# The patch after global routing leaves every hold end HOLD_PATCH_MARGIN over by the router's
+# estimate, and detailed routing and extraction take some ends below zero again (R13: -9.7 ps at
+# SS before this stage). Each end under the guard at either corner gets one delay cell in front of
+# its pin here, if its setup slack allows. The guard covers the gap between this stage's timing
+# and sign-off's, about 6 ps on R11 (-3.7 ps here against +2.2 ps at sign-off).
 #
-# The guard of about 10 ps covers the gap between the flow's timer and extraction and
-# sign-off's: on R11 this stage's timing gave the worst input path -3.7 ps at FF, where
-# sign-off's worst hold slack was +2.2 ps.
-set margins {fast 20 slow 30}
+# The top's registers are clocked from the trunk ahead of the mean over all registers (R13), so
+# flat timing counts its port budgets from a later mean than the top does, which favours hold at
+# the inputs, and no term for that offset is added.
+set margins {fast 8 slow 8}
 set guard_setup 40
-set buffer_cell BUFx2_ASAP7_75t_L
+set buffer_cell HB2xp67_ASAP7_75t_L
 
 set inputs [get_ports -quiet [all_inputs]]
 set inputs [lsearch -all -inline -not -exact [lmap port $inputs { get_full_name $port }] clk_bb]
+set starts [concat [get_ports $inputs] [all_registers -clock_pins]]
 set patched {}
 set skipped {}
 for { set round 0 } { $round < 4 } { incr round } {
   set pins {}
   dict for { corner margin } $margins {
-    foreach { pin slack } [eco_hold_endpoints [get_ports $inputs] $corner $margin] {
+    foreach { pin slack } [eco_hold_endpoints $starts $corner $margin] {
       if { $pin in $pins || $pin in $skipped } {
         continue
       }
@@ -48,4 +48,4 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
   utl::info FLW 994 "ECO round $round: [llength $pins] hold buffers."
 }
-utl::info FLW 995 "ECO: [llength $patched] hold buffers at [llength [lsort -unique $patched]] input endpoints."
+utl::info FLW 995 "ECO: [llength $patched] hold buffers at [llength [lsort -unique $patched]] endpoints."

@@ -28,7 +28,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
 # The platform's list with DFFHQx4, which has no scan twin, and every SLVT sequential cell added,
 # so that repair keeps flops, latches and clock gates in LVT. The platform assigns the list after
 # this file, so it is set with override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
+# The platform bars every fractional-drive cell (*xp*). Here the hold buffers HB1xp67 to HB4xp67
+# stay free, since each one gives hold repair the delay of two to four BUFx2, so the list names
+# the other such cells by their first letter.
+FRACTIONAL_DRIVE_CELLS := $(foreach letter,A B C D E F G I J K L M N O P Q R S T U V W X Y Z,$(letter)*xp*_ASAP7*) \
+  HA*xp*_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(FRACTIONAL_DRIVE_CELLS) SDF* ICG* DFFHQx4* \
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # FLOORPLAN
@@ -92,11 +97,18 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYERS = M4 M5
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_wires.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/wismar_ce/clock_trunk.tcl
+export TOP_CLOCK_NET = clk_bb
+export TOP_CLOCK_GATE = ICGx1_ASAP7_75t_*
+export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_SPACING = 80
+export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_EARLY_SINKS = u_input_stage*.u_data_gate.*
+export TOP_EARLY_STAGES = 9
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
 # The registers on port paths must arrive within 30 ps of the mean, at every corner.
 export CLOCK_SKEW_LIMIT = 25
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
 # The top's deep tree clocks its own registers after the partitions' (by 19 ps at SS and 10 ps
 # at FF against the mean of all registers, run R11, flat timing), so with 8 ps of hold
 # uncertainty about 1,700 port and partition-output paths need hold buffers, more than the
@@ -111,9 +123,10 @@ export PORT_BUFFER_MASTERS = ^(BUF|HB)
 export PORT_BUFFER_EXCLUDE = clk_bb scan_en
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wismar_ce/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wismar_ce/routed.tcl
-export HOLD_PATCH_MARGIN = 20
-export HOLD_PATCH_BUFFER = BUFx2_ASAP7_75t_L
+export HOLD_PATCH_MARGIN = 8
+export HOLD_PATCH_BUFFER = HB2xp67_ASAP7_75t_L
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
