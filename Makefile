@@ -115,9 +115,12 @@ pilot-loop:
 # placement with its floorplan check and equivalence, and the early constraint check of every
 # level: the segment on its placed database, the others on their netlists.
 CI_DIR := build/ci
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 3
 
-# The function checks run beside the flow, each on its own cores.
+# The function checks run beside the flow, and the three levels' checks beside each other, each
+# on its own cores: 4 for the flow and CI_LEVEL_JOBS for each level, within the machine's 15.
+CI_LEVEL_JOBS ?= 4
+
 ci:
 	mkdir -p $(CI_DIR)
 	$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function_pid=$$!; \
@@ -130,11 +133,15 @@ ci:
 ci-flow: synth place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
 
 ci-function: reset-check pilot-loop
-	status=0; \
+	mkdir -p $(CI_DIR)
+	pids=""; \
 	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
-			--out $(CI_DIR)/$$level || status=1; \
+		signoff run signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(CI_LEVEL_JOBS) \
+			--out $(CI_DIR)/$$level > $(CI_DIR)/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "== $$level"; cat $(CI_DIR)/$$level.log; done; \
 	exit $$status
 
 ci-early: build/pnr/ce_segment/placed.def build/synth/ce_tracker/synth.v build/synth/wismar_ce/synth.v
@@ -273,24 +280,42 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 	$(PYTHON) scripts/check_floorplan.py $*
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each in turn, and the project's
-# checks. It runs outside CI. A failing step does not stop the others, and the target fails at
-# the end if any step failed.
-SIGNOFF_LEVEL_JOBS ?= 8
+# Every level from its sources to GDS, the sign-off command on each, and the project's checks. It
+# runs outside CI. The partitions are built first, one after the other. Their sign-off runs then
+# start side by side with the top's layout, and the top's sign-off starts once its GDS is written.
+# Each run's wall time and peak memory go to build/signoff/LEVEL.time. The jobs of each run
+# (SIGNOFF_JOBS_LEVEL) keep the three within the machine's 15 cores. A failing step does not stop
+# the others, and the target fails at the end if any step failed.
+SIGNOFF_JOBS_ce_segment ?= 4
+SIGNOFF_JOBS_ce_tracker ?= 3
+SIGNOFF_JOBS_wismar_ce ?= 8
+measure = /usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
 
 signoff:
+	command -v /usr/bin/time >/dev/null || { echo "signoff: /usr/bin/time is missing"; exit 1; }
+	mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
 	status=0; \
-	$(MAKE) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker gds-wismar_ce || exit 1; \
-	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) signoff-ce_segment > $(SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
+	$(MAKE) signoff-ce_tracker > $(SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
+	if $(MAKE) gds-wismar_ce; then \
+		$(MAKE) signoff-wismar_ce > $(SIGNOFF_DIR)/wismar_ce.log 2>&1 || status=1; \
+	else \
+		status=1; \
+	fi; \
+	wait $$segment_pid || status=1; \
+	wait $$tracker_pid || status=1; \
+	for level in $(LEVELS); do echo "== $$level"; tail -n 30 $(SIGNOFF_DIR)/$$level.log; done; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
 
-signoff-levels:
-	status=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) --record --out $(SIGNOFF_DIR)/$$level || status=1; \
-	done; \
-	exit $$status
+# One level's whole sign-off, on the layout that is built.
+.PHONY: $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call measure,$*) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) --record --out $(SIGNOFF_DIR)/$*
+
+signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 signoff-scripts: reset-check pilot-loop $(addprefix layout-checks-,$(LEVELS)) \
 	$(addprefix scan-shift-,$(LEVELS)) clock-report-wismar_ce flat-timing ir-share
