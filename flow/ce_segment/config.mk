@@ -88,10 +88,11 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 export CLOCK_WIRE_LAYERS = M4 M5
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/clock_wires.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/clock_tree.tcl
-# The banks are clocked from the tree's third level, ahead of the registers. The advance takes
-# time from the write and address paths, which start at registers, and gives it to the read path.
-# It covers the banks' 50 ps input hold at FF, and the read data's 218 ps clock-to-output still
-# covers the registers' hold there.
+# The banks are clocked from the tree's third level, ahead of the registers, through a tap next
+# to the tree buffer and a buffer of their own at each clock pin. The advance takes time from the
+# write and address paths, which start at registers, and gives it to the read path. It covers the
+# banks' 50 ps input hold at FF, and the read data's 218 ps clock-to-output still covers the
+# registers' hold there.
 export SRAM_MASTER = fakeram_256x128
 export SRAM_CLOCK_PIN = clk
 export SRAM_CLOCK_LEVEL = 3

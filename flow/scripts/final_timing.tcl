@@ -28,7 +28,9 @@ if { [info exists ::env(VIEW_SOURCE)] } {
 }
 
 # SRAM INPUT HOLD BUFFERS
-# Hold buffers that the repair put in front of the banks' inputs, counted once each.
+# Hold buffers that the repair put in front of the banks' inputs, counted once each. The walk
+# back from each pin stops at the first cell that is not a hold buffer, so the buffers ahead of
+# an inverter or gate are counted separately, over the inputs' whole fan-in up to the registers.
 if { [info exists ::env(SRAM_MASTER)] } {
   set block [ord::get_db_block]
   set hold_buffers {}
@@ -58,8 +60,25 @@ if { [info exists ::env(SRAM_MASTER)] } {
       }
     }
   }
+
+  set bank_pins {}
+  set banks [get_cells -filter "ref_name == $::env(SRAM_MASTER)" *]
+  foreach pin [get_pins -of_objects $banks -filter "direction == input"] {
+    if { [get_property $pin lib_pin_name] != $::env(SRAM_CLOCK_PIN) } {
+      lappend bank_pins $pin
+    }
+  }
+  set fanin_buffers 0
+  foreach cell [get_fanin -to $bank_pins -flat -only_cells] {
+    if { [string match hold* [get_name $cell]] } {
+      incr fanin_buffers
+    }
+  }
+
+  set counts "SRAM inputs: $bank_inputs, hold buffers in front of them: [dict size $hold_buffers],\
+    in their fan-in: $fanin_buffers"
   set stream [open $::env(REPORTS_DIR)/6_sram_hold.txt w]
-  puts $stream "SRAM inputs: $bank_inputs, hold buffers in front of them: [dict size $hold_buffers]"
+  puts $stream $counts
   close $stream
-  utl::info FLW 975 "SRAM inputs: $bank_inputs, hold buffers in front of them: [dict size $hold_buffers]."
+  utl::info FLW 975 "$counts."
 }
