@@ -4,8 +4,25 @@ Runs
 Each row is a run that decided something. Timing after placement uses ideal
 clocks with setup at SS and hold at FF, 27 ps and 8 ps of uncertainty and 5%
 OCV. R3's figures are the sign-off command's, and from R4 on they are the
-flow's own after routing, with extracted parasitics. Overflow is what global
-routing left over its adjusted capacity.
+flow's own after routing, with extracted parasitics.
+
+From R4 on, overflow and area are read from each run's build log:
+
+* Overflow is the count of gcell edges over their adjusted capacity in the
+  last figure that global routing printed over its iterations, before the
+  repairs reroute nets incrementally. Free tracks means that none of those
+  edges was short of tracks. In R4, R5, R7 and R9's top, the congestion
+  report that closes the pass shows no edge over capacity.
+* Area is the die outline from the floorplan check, followed by the area of
+  every cell but fill in the final report's cell count. Taps and SRAMs are
+  included, and at the top the partitions are too.
+
+R3's overflow also counts the repair's incremental routing, and its cell area
+is the sign-off command's, without taps.
+R12 rerouted only the 325 nets of its ECO, incrementally, and the router
+stored no congestion marker for them. Its outline is R11's.
+R7's and R8's area cells also give the hold buffers in front of the SRAM
+inputs.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +169,7 @@ routing left over its adjusted capacity.
      - +3.5
      - 1 gcell edge
      - 2 router markers
-     - not recorded
+     - 131.23 x 260.30 um, 17,346 um2 cells
      - Clock trees and routing of every level
    * - R5
      - 4dbd2ea
@@ -161,9 +178,9 @@ routing left over its adjusted capacity.
      - -8.4
      - -31.0
      - +8.0
-     - not recorded
+     - 2 gcell edges, free tracks
      - 0
-     - not recorded
+     - 131.23 x 260.30 um, 17,326 um2 cells
      - Clock trees and routing of every level
    * - R6
      - 4dbd2ea
@@ -172,9 +189,9 @@ routing left over its adjusted capacity.
      - +77.7
      - 0
      - +5.5
-     - not recorded
+     - 3 gcell edges, free tracks
      - 0
-     - not recorded
+     - 589.14 x 294.57 um, 143,797 um2 cells with the partitions
      - Clock trees and routing of every level
    * - R7
      - a7c9c54
@@ -183,9 +200,9 @@ routing left over its adjusted capacity.
      - +19.6
      - 0
      - +8.8
-     - not recorded
+     - 2 gcell edges, free tracks
      - 0
-     - 147 SRAM hold buffers
+     - 131.23 x 260.30 um, 17,327 um2 cells, 147 SRAM hold buffers
      - Clock trees and routing of every level
    * - R8
      - f7836b5
@@ -194,9 +211,9 @@ routing left over its adjusted capacity.
      - -1.0
      - -2.3
      - +3.1
-     - not recorded
+     - 13 gcell edges, free tracks
      - 0
-     - 93 SRAM hold buffers
+     - 131.06 x 259.95 um, 17,988 um2 cells, 93 SRAM hold buffers
      - Clock trees and routing of every level
    * - R9
      - f7836b5
@@ -238,9 +255,9 @@ routing left over its adjusted capacity.
      - +70.5
      - 0
      - -11.1
-     - not recorded
+     - 1 gcell edge, free tracks
      - 0
-     - not recorded
+     - 588.06 x 294.03 um, 143,519 um2 cells with the partitions
      - Clock trees and routing of every level
    * - R11
      - f7836b5
@@ -249,9 +266,9 @@ routing left over its adjusted capacity.
      - +70.3
      - 0
      - +1.8
-     - not recorded
+     - 1 gcell edge, free tracks
      - 0
-     - 588.06 x 294.03 um
+     - 588.06 x 294.03 um, 143,562 um2 cells with the partitions
      - Clock trees and routing of every level
    * - R12
      - f7836b5
@@ -260,9 +277,9 @@ routing left over its adjusted capacity.
      - +59.6
      - 0
      - +12.8
-     - not recorded
+     - none in the ECO's reroute
      - 0
-     - 588.06 x 294.03 um
+     - 588.06 x 294.03 um, 143,575 um2 cells with the partitions
      - ECO on the top's routed layout
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
