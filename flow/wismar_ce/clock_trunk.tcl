@@ -139,10 +139,12 @@ dict for {tap count} $moved {
 }
 
 set early_nets {}
+# Each chain stands at the clock gates that it drives, so that the long wire from the branch is
+# driven by the trunk's buffer and the chain's last buffer sees a short one.
 dict for {tap iterms} $early {
   set tap_input [[[$block findInst clock_tap_$tap] findITerm A] getNet]
-  set x [[$block findInst clock_tap_$tap] getLocation]
-  set net [delay_chain "clock_early_$tap" $::env(TOP_EARLY_STAGES) $tap_input [lindex $x 0] [lindex $x 1]]
+  set location [[[lindex $iterms 0] getInst] getLocation]
+  set net [delay_chain "clock_early_$tap" $::env(TOP_EARLY_STAGES) $tap_input {*}$location]
   foreach iterm $iterms {
     $iterm connect $net
   }
@@ -161,6 +163,7 @@ foreach inst [$block getInsts] {
     lappend gated_nets [[$inst findITerm GCLK] getNet]
   }
 }
-clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -max_skew $::env(CLOCK_SKEW_LIMIT)
+clock_tree_synthesis -clk_nets [lmap net $gated_nets { $net getName }] -max_skew $::env(CLOCK_SKEW_LIMIT) \
+  -buf_list $::env(TOP_CLOCK_BUFFERS)
 set ::env(CTS_ARGS) [list -clk_nets [concat [lmap net [dict values $taps] { $net getName }] $early_nets] \
-  -max_skew $::env(CLOCK_SKEW_LIMIT)]
+  -max_skew $::env(CLOCK_SKEW_LIMIT) -buf_list $::env(TOP_CLOCK_BUFFERS)]

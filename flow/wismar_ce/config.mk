@@ -102,6 +102,12 @@ export TOP_CLOCK_NET = clk_bb
 export TOP_CLOCK_GATE = ICGx1_ASAP7_75t_*
 export TOP_TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_SPACING = 80
+# The tree below the taps is built of the LVT buffers that the partitions' trees are made of, so
+# that the top's registers and the partitions' track from corner to corner. Left to choose, the
+# builder took SLVT buffers and the hold buffers that repair may use.
+export TOP_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export TOP_EARLY_SINKS = u_input_stage*.u_data_gate.*
 export TOP_EARLY_STAGES = 9
