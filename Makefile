@@ -236,7 +236,8 @@ build/pnr/wismar_ce/final.gds: $(foreach partition,$(PARTITIONS),build/pnr/$(par
 # netlists, flat timing across the levels, the clock trees' insertion delay and skew, each
 # level's share of the IR drop, and the SLVT share, utilization and channels of the final layout.
 .PHONY: $(addprefix scan-shift-,$(LEVELS)) $(addprefix clock-report-,$(LEVELS)) \
-	$(addprefix layout-checks-,$(LEVELS)) flat-timing ir-share signoff signoff-levels signoff-scripts
+	$(addprefix layout-checks-,$(LEVELS)) flat-timing ir-share feed-points signoff signoff-levels \
+	signoff-scripts
 
 build/pnr/%/final.v: build/pnr/%/final.def
 	cp $(FINAL_RESULTS)/6_final.v $@
@@ -271,6 +272,12 @@ clock-report-wismar_ce: $(addprefix clock-report-,$(PARTITIONS))
 		--out build/clock_tree/wismar_ce \
 		$(foreach partition,$(PARTITIONS),--partition build/clock_tree/$(partition)) $(SIGNOFF_DIR)/wismar_ce
 
+# Each level's IR drop is fed only where the level above connects to it. The points are read
+# from the routed layouts into signoff/LEVEL.feeds.toml, which the configurations include and
+# which stay committed, so that a configuration reads without a build.
+feed-points: build/pnr/wismar_ce/final.def $(foreach partition,$(PARTITIONS),build/pnr/$(partition)/views/done)
+	$(PYTHON) scripts/feed_points.py --layouts build/pnr --out signoff
+
 ir-share:
 	$(PYTHON) scripts/ir_share.py $(SIGNOFF_DIR)/wismar_ce/report.json \
 		$(SIGNOFF_DIR)/ce_segment/report.json $(SIGNOFF_DIR)/ce_tracker/report.json
@@ -298,7 +305,7 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-ce_segment > $(SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker > $(SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
-	if $(MAKE) gds-wismar_ce; then \
+	if $(MAKE) gds-wismar_ce && $(MAKE) feed-points-check; then \
 		$(MAKE) signoff-wismar_ce > $(SIGNOFF_DIR)/wismar_ce.log 2>&1 || status=1; \
 	else \
 		status=1; \
@@ -308,6 +315,17 @@ signoff:
 	for level in $(LEVELS); do echo "== $$level"; tail -n 30 $(SIGNOFF_DIR)/$$level.log; done; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
+
+# The partitions' runs start before the top is built, on the committed feed points. Once the top
+# is built, the points are read again from the layouts and must equal the committed ones.
+.PHONY: feed-points-check
+feed-points-check:
+	mkdir -p $(SIGNOFF_DIR)/feeds
+	$(PYTHON) scripts/feed_points.py --layouts build/pnr --out $(SIGNOFF_DIR)/feeds
+	for level in $(LEVELS); do \
+		cmp signoff/$$level.feeds.toml $(SIGNOFF_DIR)/feeds/$$level.feeds.toml || \
+			{ echo "feed points of $$level differ from the layouts: run make feed-points"; exit 1; }; \
+	done
 
 # One level's whole sign-off, on the layout that is built.
 .PHONY: $(addprefix signoff-,$(LEVELS))

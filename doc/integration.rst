@@ -48,11 +48,14 @@ Scan
 Power
 -----
 
-* Supplies are ``VDD`` and ``VSS`` on the macro's M7 straps. We assume the
-  chip's M8 straps cross them at a pitch of no more than 50 um and that each
-  crossing is a supply point. The static drop inside the macro is held to
-  1.5% of the supply at each level (top and partition), so the two add to
-  at most 3%.
+* Supplies are ``VDD`` and ``VSS`` on the macro's M7 straps, which run
+  north-south. We assume the chip's M8 straps cross them east-west, VDD and
+  VSS alternating, each net at a pitch of no more than 50 um, and that each
+  crossing is a supply point. Sign-off feeds the macro only at these
+  crossings, with the VDD straps 25 um above the macro's south edge and
+  every 50 um from there, and each VSS strap 25 um above a VDD strap. The
+  static drop inside the macro is held to 1.5% of the supply at each level
+  (top and partition), so the two add to at most 3%.
 * Each of the 16 SRAMs counts 3.5 mW.
 
 Hand-off views

@@ -997,16 +997,21 @@ Power grid
   and M6 straps that carry the block's supply pins.
 * Tracker: rails and M5 straps that carry its pins.
 * Top: its own rails, M5 and M6 straps, M6 straps over the tracker and M7
-  straps over the whole die down onto the segments' M6. The top is fed where
-  our M7 straps cross the chip's M8 straps, whose pitch the integration notes
-  state as an assumption.
+  straps over the whole die down onto the segments' M6. The top's analysis
+  is fed only where our M7 straps cross the chip's M8 straps, at the pitch
+  and offset that the integration notes assume.
 * Static IR drop is limited to 3% per rail in total, shared as 1.5% of the
   supply for each level, because a partition's drop adds to the top's. Each
   SRAM counts 3.5 mW, so 14 mW a segment.
 * The top's analysis gives every partition its own measured power, its SRAMs
   included, rather than an average over the die. Each partition's own
-  analysis takes its supply only at the points where the top's M7 straps
-  connect to its M6, so the drop between those straps is seen.
+  analysis takes its supply only at the top's vias onto its supply pins, so
+  the drop between the top's straps is seen. These are the M7 straps on the
+  segment's M6 pins, 12 columns at 10.8 um, and the M6 straps on the
+  tracker's M5 pins, 47 rows at 5.4 um.
+* The four segments sit at different offsets under the M7 straps. Every one
+  gets 12 columns, and the segment is analysed with ``u_segment1``'s, whose
+  first column lies farthest from the west end of the pins.
 
 Verification
 ------------

@@ -1,4 +1,4 @@
-include = "signoff/ce_segment.limits.toml"
+include = ["signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml"]
 design = "designs/ce_segment.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/ce_tracker.limits.toml"
+include = ["signoff/ce_tracker.limits.toml", "signoff/ce_tracker.feeds.toml"]
 design = "designs/ce_tracker.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = "signoff/wismar_ce.limits.toml"
+include = ["signoff/wismar_ce.limits.toml", "signoff/wismar_ce.feeds.toml"]
 design = "designs/wismar_ce.json"
 
 [files]
