@@ -81,12 +81,12 @@
       "+test=overrun",
       "+test=reset",
       "+test=ltf_two",
-      "+test=ltf_four",
+      "+test=ltf_four +then=window_rounding",
       "+test=flat_shift",
       "+test=packet_spacing",
       "+test=no_packet_end",
       "+test=tracker_sweep",
-      "+test=limits"
+      "+test=limits +then=no_data"
     ]
   },
   "spec": "doc/plan.rst",

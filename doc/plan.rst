@@ -832,8 +832,8 @@ which makes its window depend on the length.
 With GUARD_HIGH at 1018, as in the test configuration, the sums are due
 before the last accumulation ends, and the sweep starts one cycle earlier
 (20 cycles).
-The testbench measures 21 cycles in case ``limits``, whose segments use the
-whole band, and 20 in case ``workload``.
+The testbench requires exactly 21 cycles in case ``limits``, whose segments
+use the whole band, and measures 20 in case ``workload``.
 
 The pilot loop, from the last pilot of a symbol at the pins to new phasors
 active in all segments, may take 74 cycles.

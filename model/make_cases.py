@@ -387,6 +387,77 @@ def no_data(stimulus):
         stimulus.read(target, segment.STATUS)
 
 
+# ROUNDING EDGE OF THE SMOOTHING WINDOW
+# A flat channel whose LTF tones are nudged one tone at a time, so that the
+# column 1 sum of every seven-tap window of ordinary tones ends less than
+# WINDOW_EDGE below a rounding step in its I part, on both rows. The same
+# nudge goes to both LTF symbols, which leaves column 0 as it was.
+WINDOW_EDGE = 16
+WINDOW_NUDGE = 40
+
+
+class NudgedSource(channel.SymbolSource):
+    def __init__(self, channel_model, seed):
+        super().__init__(channel_model, seed)
+        self.symbols = [[list(tones) for tones in channel.SymbolSource.ltf(self, symbol)] for symbol in range(2)]
+        self.edges = 0
+        for seg in range(4):
+            self.nudge(seg)
+
+    def ltf(self, symbol):
+        return self.symbols[symbol]
+
+    def nudge(self, seg):
+        model = segment.Segment()
+        for target, register, data in channel.config_writes():
+            if target in (1, 2 + seg):
+                model.write_register(register, data)
+        classes = model.tone_classes()
+        rotations = [segment.phasor_of(model.registers[address]) for address in segment.PSI_ROTATION]
+        steps = np.arange(-WINDOW_NUDGE, WINDOW_NUDGE + 1)
+        nudge_i, nudge_q = np.meshgrid(steps, steps)
+        cost = np.abs(nudge_i) + np.abs(nudge_q)
+
+        def column1(tone, r):
+            sign = 2 * model.training_sign(tone)
+            first, second = self.symbols[0][seg][tone][r], self.symbols[1][seg][tone][r]
+            return sign * (first[0] + second[0]), sign * (first[1] + second[1])
+
+        for k in range(3, segment.TONES - 3):
+            if any(classes[k + d] != 'u' for d in range(-3, 4)):
+                continue
+            sign = model.training_sign(k + 3)
+            for r in range(2):
+                total = 16384 * column1(k, r)[0]
+                for d in (1, 2, 3):
+                    u, v = column1(k - d, r), column1(k + d, r)
+                    rotation = rotations[d - 1]
+                    total += rotation[0] * (u[0] + v[0]) + rotation[1] * (u[1] - v[1])
+                # The newest tone of the window is free, and a nudge of both symbols
+                # moves its stored word by four times its training sign
+                shifted = total + 4 * sign * (rotations[2][0] * nudge_i - rotations[2][1] * nudge_q)
+                fits = (shifted + 8192) % 16384 >= 16384 - WINDOW_EDGE
+                if not fits.any():
+                    continue
+                choice = np.unravel_index(np.argmin(np.where(fits, cost, cost.max() + 1)), cost.shape)
+                step_i, step_q = int(nudge_i[choice]), int(nudge_q[choice])
+                for symbol in range(2):
+                    tone = list(self.symbols[symbol][seg][k + 3])
+                    tone[r] = (tone[r][0] + step_i, tone[r][1] + step_q)
+                    self.symbols[symbol][seg][k + 3] = tuple(tone)
+                self.edges += 1
+
+
+def window_rounding(stimulus):
+    stimulus.configure()
+    source = NudgedSource(channel.Channel(3001, 600, flat=True), 3002)
+    print('window_rounding %d window sums at a rounding step' % source.edges)
+    stimulus.packet(source, 0)
+    stimulus.idle_until(stimulus.now + NO_DATA_TO_LTF[stimulus.lanes])
+    for target in range(2, 6):
+        stimulus.read(target, segment.STATUS)
+
+
 class PilotSteering:
     """Received pilot tones of the data symbols of one packet, chosen in turn.
 
@@ -532,6 +603,7 @@ CASE_BUILDERS = {
     'tracker_sweep': tracker_sweep,
     'limits': limits,
     'no_data': no_data,
+    'window_rounding': window_rounding,
 }
 
 
@@ -571,6 +643,10 @@ def check_no_data(block):
     whole_packets(block, (0, 1))
 
 
+def check_window_rounding(block):
+    assert all(seg.length_code == 3 for seg in block.segments), 'every segment must choose seven taps'
+
+
 CASE_CHECKS = {
     'limits': check_limits,
     'no_data': check_no_data,
@@ -578,6 +654,7 @@ CASE_CHECKS = {
     'flat_shift': check_flat_shift,
     'overrun': check_overrun,
     'reset': check_reset,
+    'window_rounding': check_window_rounding,
 }
 
 

@@ -12,6 +12,7 @@ module wismar_ce_tb;
   localparam int DATA_TO_LTF = 7400;       // last data symbol to the next packet
   localparam int ENABLE_DELAY = 3;         // CONTROL write to the first tone let in
   localparam int LTF_LATENCY = 24;         // last LTF tone to the first row of pass 0
+  localparam int FULL_BAND_LATENCY = 21;   // the same with GUARD_HIGH at 1023, as the plan counts it
 
   localparam logic [1:0] TONE_LTF = 2'd0;
   localparam logic [1:0] TONE_DATA = 2'd1;
@@ -314,6 +315,23 @@ module wismar_ce_tb;
       drive_lines[line][208 + lane] = 1'b0;
     end
     $display("NOTE lane %0d ready low in cycles %0d to %0d", lane, packet_last_ltf + from_last_ltf, stop - 1);
+  endtask
+
+  // Short ready drops on every lane during pass 0, three to six cycles long
+  // and a few cycles apart. The varying lengths step the ring pointers of the
+  // output buffers round, so that a beat waits in each ring entry while newer
+  // beats arrive behind it.
+  task automatic ready_drops(int from_last_ltf, int count);
+    int line = packet_last_ltf + from_last_ltf;
+
+    for (int drop = 0; drop < count; drop++) begin
+      for (int low = 0; low < 3 + drop % 4; low++) begin
+        drive_lines[line][211:208] = 4'h0;
+        line++;
+      end
+      line += 5 + drop % 3;
+    end
+    $display("NOTE %0d ready drops on every lane from cycle %0d to %0d", count, packet_last_ltf + from_last_ltf, line);
   endtask
 
   // With matrix_seg0_ready low and no pass running, eight reads of
@@ -962,8 +980,11 @@ module wismar_ce_tb;
     end
   endtask
 
-  // Latency of the first packet's pass 0, on the slowest lane
-  task automatic print_latency(string figure);
+  // Latency of the first packet's pass 0, on the slowest lane. In the full
+  // band the sums are due only after the last accumulation, and the sweep
+  // must wait for the length they give, so that case takes exactly the
+  // plan's count.
+  task automatic print_latency(string figure, int exact = -1);
     longint latency = -1;
 
     for (int lane = 0; lane < LANE_COUNT; lane++) begin
@@ -975,6 +996,7 @@ module wismar_ce_tb;
     end
     $display("FIGURE %s %0d", figure, latency);
     if (latency > LTF_LATENCY) fail($sformatf("first row %0d cycles after the last LTF tone", latency));
+    if (exact >= 0 && latency != exact) fail($sformatf("first row %0d cycles after the last LTF tone, not %0d", latency, exact));
   endtask
 
   task automatic print_figures();
@@ -1053,6 +1075,7 @@ module wismar_ce_tb;
       "ltf_two": begin
         ends_before_enable();
         read_inside_symbols();
+        ready_drops(200, 24);
       end
       default: ;
     endcase
@@ -1078,7 +1101,7 @@ module wismar_ce_tb;
 
     check_leftovers();
     if (test_name == "workload") print_figures();
-    if (test_name == "limits") print_latency("full_band_ltf_latency_cycles");
+    if (test_name == "limits") print_latency("full_band_ltf_latency_cycles", FULL_BAND_LATENCY);
     finish_run();
   end
 
