@@ -119,10 +119,9 @@ Banks
 R4 stacked each pair of banks edge to edge.
 Detailed routing ended with two M4 spacing markers, one at each stack, where
 the lowest read pin of the upper bank (``rd_out[0]``) can only be entered next
-to the lower bank's obstruction::
-
-    [WARNING DRT-9934] 2 pins can be entered only through a routing blockage or too near one
-    (first: u_bank_scheduler.gen_bank\[1\].u_bank.u_macro/rd_out[0]).
+to the lower bank's obstruction. The router warned that two pins could be
+entered only through a routing blockage or too near one, the first
+``u_bank_scheduler.gen_bank[1].u_bank.u_macro/rd_out[0]``.
 
 R5 puts the banks of a stack 0.48 um (ten M4 tracks) apart, and routes with
 no marker.
@@ -191,6 +190,8 @@ The top now lets the hold repair add up to 60% of its cells, and R9 added
 The top's first global routes overflowed by 88,038 tracks on 14,475 gcell
 edges, and the router ended with 3 tracks on 3 edges over their adjusted
 capacity, none short of tracks.
+The run record Congestion of the top's first global routes maps where this
+overflow sat in R13 and why.
 
 Sign-off of R9's top found two pins 1% and 2% over the 320 ps slew limit, a
 ``u_phasor_stage`` scan input and a ``u_pilot_stage2`` gate input, both at the
@@ -201,7 +202,8 @@ rebuild the top.
 R10 repairs slews to 20% under the limits, and the configuration lists the
 reset crossing.
 In R10 the hold repair at global routing left one endpoint at -0.3 ps
-(RSZ-0064, a scan input fed from ``scan_in[11]``), which detailed routing took
+(a scan input fed from ``scan_in[11]``, which the repair reported it could
+not bring within its margin), which detailed routing took
 to -11.1 ps.
 R11 adds a hook after global routing that puts a ``BUFx2`` in front of every
 endpoint still under 20 ps of hold whose setup slack is at least 40 ps.

@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/scripts/routed.tcl
 
 # HOLD PATCH
-# The repair at global routing leaves a few hold endpoints under its margin (RSZ-0064), and
+# The repair at global routing leaves a few hold endpoints under its margin, and
 # detailed routing took one of them from -0.3 to -11.1 ps in R10. Each endpoint still under
 # HOLD_PATCH_MARGIN gets a buffer in front of its pin, if its setup slack allows.
 set margin $::env(HOLD_PATCH_MARGIN)
