@@ -29,6 +29,9 @@ EQUIV_LIBERTY_FILES := $(LIBERTY_FILES) $(ASAP7_NLDM)/asap7sc7p5t_SEQ_SLVT_SS_nl
 # $(call synthesize,TOP,SDC,FILE_LIST,OUT_DIR,BLACK_BOXES)
 synthesize = TOOL_THREADS=$(TOOL_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
+# $(call synthesis_finished,LOG): the log's line that the netlist was written.
+synthesis_finished = grep -q -E "\[FLOW-040\]" $(1)
+
 # EQUIVALENCE
 EQUIV_DIR := build/eqcheck
 
