@@ -43,7 +43,7 @@ build/synth/%/inputs.sha: FORCE
 build/synth/%/synth.v: build/synth/%/inputs.sha
 	@mkdir -p $(@D)
 	$(call synthesize,$*,constraints/$*.func.sdc,build/synth/$*/files.f,$(@D),$(BLACK_BOXES_$*)) 2>&1 | tee $(@D)/synth.log
-	@grep -q -E "\[FLOW-040\]" $(@D)/synth.log
+	@$(call synthesis_finished,$(@D)/synth.log)
 
 build/synth/%/cells.txt: build/synth/%/synth.v scripts/count_cells.py
 	$(PYTHON) scripts/count_cells.py $< --top $* --json $(@D)/cells.json > $@.tmp
