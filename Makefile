@@ -337,3 +337,28 @@ signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 signoff-scripts: reset-check pilot-loop $(addprefix layout-checks-,$(LEVELS)) \
 	$(addprefix scan-shift-,$(LEVELS)) clock-report-wismar_ce flat-timing ir-share
+
+# B0 SOURCES
+# B0's RTL and testbench are copies of rtl/ and tb/ with the patches of eco/b0 applied, the RTL
+# patches first and each folder's in name order. A patch that does not apply exactly stops the
+# build and removes the copies, so that no half-patched source is left to run. The stage reruns
+# when rtl/, tb/ or eco/b0 change.
+B0_DIR := build/b0
+B0_PATCHES = $(sort $(wildcard eco/b0/rtl/*.patch)) $(sort $(wildcard eco/b0/tb/*.patch))
+
+.PHONY: b0-sources
+b0-sources: $(B0_DIR)/sources.done
+
+$(B0_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/stamp.py $@ $(shell find rtl tb eco/b0 -type f)
+
+$(B0_DIR)/sources.done: $(B0_DIR)/inputs.sha
+	rm -rf $@ $(B0_DIR)/rtl $(B0_DIR)/tb
+	cp -r rtl tb $(B0_DIR)/
+	for patch in $(B0_PATCHES); do \
+		echo "b0: applying $$patch"; \
+		patch -p1 -d $(B0_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+			{ rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb; exit 1; }; \
+	done
+	touch $@

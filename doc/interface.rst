@@ -522,3 +522,123 @@ A reset in mid-packet therefore needs the configuration to be written again
 before the next packet.
 Beats presented in cycles ``a`` to ``a + 2`` can still enter the pipeline,
 but the reset wipes their effect.
+
+B0 stepping
+-----------
+
+B0 has A0's ports, timing, spacing rules and register map, with two
+differences: edge smoothing in every segment and the pilot-loss flag in the
+tracker (Wismar-CE plan, section B0 stepping).
+Every B0 part has both.
+
+Segments in B0
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Address
+     - Register
+     - Field
+     - Access
+     - Reset
+     - Meaning in B0
+   * - 1 to 5
+     - 0x00
+     - ``CONTROL``
+     - [1] ``symmetric_window``
+     - RW
+     - 0
+     - 0 edge smoothing, 1 the symmetric window of A0
+
+With ``symmetric_window`` at 0, a segment smooths a tone near a null tone
+over the chosen length on the side that has room and cuts only the side that
+meets the null, and it divides the sum by the number of taps used.
+The section B0 stepping of the Wismar-CE plan gives the taps and the
+rounding.
+
+* The smoothed word of a tone changes only where the length code is 1 or
+  more and a null tone lies within ``h`` tones of it (``h`` = the length
+  code). Null tones are those below ``GUARD_LOW``, above ``GUARD_HIGH``, from
+  ``DC_LOW`` to ``DC_HIGH``, and the indices below 0 and above 1023, so a
+  window never reaches into the next segment.
+* Pass 0 therefore differs from A0 only at those tones.
+* A pilot within three tones of a null tone, which the pilot placement rule
+  allows, gets another smoothed word and so another correlation. Through the
+  tracker this moves the phasors of every segment, and the data passes can
+  then differ at every tone.
+* The difference energy, the length code in ``STATUS[5:4]``, the latencies
+  and the spacing rules are A0's.
+* With ``symmetric_window`` at 1 the segment's outputs are A0's for the same
+  inputs and registers.
+* ``CONTROL`` is written only between packets, like the other segment
+  registers (Where requests meet).
+* A 1 written to ``CONTROL[1]`` reads back as 1 on B0 and as 0 on A0, which
+  tells the steppings apart.
+
+Tracker in B0
+~~~~~~~~~~~~~
+
+The pilot-loss flag is described in the Wismar-CE plan, section B0 stepping,
+Pilot-loss flag.
+Two tracker addresses change, and everything else in this specification holds
+for both steppings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - A0
+     - B0
+   * - 0x03
+     - ``STATUS``, reads 0, a write has no effect
+     - ``STATUS``, RW1C, reset 0. [0] ``pilot_loss``, set when a symbol's
+       weight sum (the value ``WEIGHT_SUM`` takes) is below 64 times
+       ``LOSS_THRESHOLD``, cleared by a write of 1. Bits 31:1 read 0.
+   * - 0x07
+     - Free, reads 0, a write has no effect
+     - ``LOSS_THRESHOLD``, RW, reset 0. [11:0] threshold. Bits 31:12 read 0
+       and ignore writes.
+
+Both addresses are mapped in both steppings, so their replies have the
+unmapped flag clear.
+The top's config decoder already sends addresses 0x00 to 0x07 of target 6 to
+the tracker, so nothing changes at the top.
+
+Let ``p`` be the cycle in which the last pilot tones of a data symbol are
+presented, with ``PILOT_POSITION_15`` equal on every segment so that the four
+lanes carry them in the same cycle.
+
+* The symbol's weight sum is compared at the edge that ends cycle ``p + 28``.
+  ``WEIGHT_SUM`` takes the sum and the flag is set at that edge.
+* A config word to the tracker presented in cycle ``c`` acts at the edge that
+  ends cycle ``c + 3``. A write takes effect at that edge, and a read returns
+  the register as it stood before it.
+* A write presented in cycle ``p + 25`` therefore meets the compare, and so
+  does a read presented in that cycle.
+
+Both delays are A0's, measured on the A0 RTL at ``WEIGHT_SUM`` and at the
+gain registers, and B0 keeps them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests at one edge
+     - Outcome
+   * - Flag set and a write of 1 to ``STATUS[0]``
+     - The set wins and the flag stays set, as for the other sticky bits.
+   * - Compare and a write to ``LOSS_THRESHOLD``
+     - The compare uses the old threshold. The new one applies from the
+       next symbol.
+   * - Flag set and a read of ``STATUS``
+     - The read returns the flag from before the edge, so a later read is
+       needed to see the set.
+
+A reset of the block clears the flag and sets ``LOSS_THRESHOLD`` to 0, like
+every other register.
+A read presented in cycle ``b + 3``, the first after the reset (section
+Reset), returns 0 for either, and a symbol cut by the reset never sets the
+flag.
+With the threshold at 0 no symbol sets the flag, so B0 behaves as A0 at every
+port until another threshold is written.

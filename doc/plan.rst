@@ -225,8 +225,9 @@ bit ``ml[d]`` and the right mask bit ``mr[d]`` are 1 for ``d <= e``
 (``d`` = 1 to 3).
 The number of taps is ``n = 1 + ml[1] + ml[2] + ml[3] + mr[1] + mr[2] + mr[3]``,
 so the base only gives 1, 3, 5 or 7.
-The edge-smoothing change forms ``ml`` from ``min(h, left)`` and ``mr`` from
-``min(h, right)`` instead, which gives 2, 4 and 6 as well.
+The edge smoothing of B0 forms ``ml`` from ``min(h, left)`` and ``mr`` from
+``min(h, right)`` instead, which gives 2, 4 and 6 as well (section B0
+stepping).
 
 **Window.**
 ``R_d = PSI_ROTATION_d`` for ``d`` = 1 to 3 (``exp(-j*d*psi)``).
@@ -1084,3 +1085,289 @@ Changes after the freeze:
        reverse order, so the later write wins and the old priority stays.
        The segment's equivalence check then runs with unknowns free and
        passes.
+
+B0 stepping
+-----------
+
+B0 is A0 with two changes made after netlist freeze, both as ECOs on A0's
+routed databases: edge smoothing in every segment and the pilot-loss flag in
+the tracker.
+B0 always has both, and there is no stepping with only one of them.
+A0's RTL, testbench and scripts stay as they are.
+B0's RTL and testbench changes are patches in eco/b0/rtl/ and eco/b0/tb/, with
+paths from the repository root.
+``make b0-sources`` copies rtl/ and tb/ into build/b0/ and applies the RTL
+patches and then the testbench patches there with ``patch -p1``, each folder's
+in name order, so B0's sources are build/b0/rtl/ and build/b0/tb/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+   * - ``eco/b0/rtl/edge_smoothing.patch``
+     - one-sided tap masks in ``ce_smoothing_window``, the
+       ``symmetric_window`` bit in ``ce_segment_registers``, and its wiring
+       through ``ce_segment`` and ``ce_smoothing_sweep``
+   * - ``eco/b0/rtl/pilot_loss.patch``
+     - ``LOSS_THRESHOLD`` and ``STATUS[0]`` in ``ce_tracker_registers``
+   * - ``eco/b0/tb/edge_smoothing.patch``
+     - the mask of the segment ``CONTROL`` register, and the workload and
+       full-band figures for ``b0_workload`` and ``b0_full_band``
+   * - ``eco/b0/tb/wismar_ce_tb.patch``
+     - the tracker register map, in which address 0x07 holds 12 bits
+
+Edge smoothing
+~~~~~~~~~~~~~~
+
+Edge smoothing changes only the tap masks of the sweep.
+The pilot fill, the window sums, the normalization and every other step of
+the segment numerics stay as A0 has them, bit for bit.
+
+Near a null tone A0 cuts both sides of the window to the shorter one.
+B0 keeps the chosen half width ``h`` on a side that has room for it and cuts
+only the side that meets the null:
+
+* ``a = min(h, left)`` and ``b = min(h, right)``, with ``left`` and ``right``
+  counted as in A0
+* ``ml[d]`` is 1 for ``d <= a`` and ``mr[d]`` is 1 for ``d <= b``
+  (``d`` = 1 to 3)
+* ``n = 1 + a + b``
+
+The window then takes the tones ``k-a`` to ``k+b``.
+Where no null lies within ``h`` tones of ``k`` on either side, ``a = b = h``
+and the window is the one A0 takes.
+While ``CONTROL.symmetric_window`` of the segment is 1, the segment uses A0's
+masks and every result it gives is A0's.
+
+**Edges.**
+The null tones come from the segment's own ``GUARD_LOW``, ``GUARD_HIGH``,
+``DC_LOW`` and ``DC_HIGH``, so every segment has its own edges.
+Tone indices below 0 and above 1023 count as null, so a window never reaches
+into the next segment.
+Pilot tones are not null, and a window takes their filled words like any
+other.
+The tones whose window has a short side are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Tones, nearest the null first
+     - Short side
+   * - Lower band edge
+     - ``GUARD_LOW``, ``GUARD_LOW + 1``, ``GUARD_LOW + 2``
+     - left
+   * - Below the DC null
+     - ``DC_LOW - 1``, ``DC_LOW - 2``, ``DC_LOW - 3``
+     - right
+   * - Above the DC null
+     - ``DC_HIGH + 1``, ``DC_HIGH + 2``, ``DC_HIGH + 3``
+     - left
+   * - Upper band edge
+     - ``GUARD_HIGH``, ``GUARD_HIGH - 1``, ``GUARD_HIGH - 2``
+     - right
+
+Their room on the short side is 0, 1 and 2 in that order.
+With ``GUARD_LOW`` at 0 the lower band edge is tone 0, and with
+``GUARD_HIGH`` at 1023 the upper one is tone 1023.
+There is no DC null while ``DC_LOW`` > ``DC_HIGH``.
+
+The table gives the taps taken, as offsets from the centre tone, with the
+null on the left and at least ``h`` non-null tones on the right.
+With the null on the right the offsets change sign.
+The number of taps ``n`` is in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Room on the short side
+     - ``L`` = 1 (``h`` = 0)
+     - ``L`` = 3 (``h`` = 1)
+     - ``L`` = 5 (``h`` = 2)
+     - ``L`` = 7 (``h`` = 3)
+   * - 0
+     - 0 (1)
+     - 0 to +1 (2)
+     - 0 to +2 (3)
+     - 0 to +3 (4)
+   * - 1
+     - 0 (1)
+     - -1 to +1 (3)
+     - -1 to +2 (4)
+     - -1 to +3 (5)
+   * - 2
+     - 0 (1)
+     - -1 to +1 (3)
+     - -2 to +2 (5)
+     - -2 to +3 (6)
+   * - 3
+     - 0 (1)
+     - -1 to +1 (3)
+     - -2 to +2 (5)
+     - -3 to +3 (7)
+
+A0 takes ``-e`` to ``+e`` in the same places, with ``e`` the smaller of the
+room and ``h``, so 1, 3 and 5 taps at room 0, 1 and 2.
+In a run of fewer than seven non-null tones both sides can be short, and
+``n`` then takes any value from 1 to 7.
+For example, at ``h`` = 3 every tone of a run of four non-null tones takes
+the whole run (``n`` = 4).
+
+**Normalization.**
+The sum is normalized as in A0, ``out = sat(rnd(S * C[n], 15), 16)``, with
+``C`` from the table of the smoothing sweep (Segment numerics), which B0 also
+indexes at 2, 4 and 6, and with ``rnd`` (half up) and ``sat`` as in the
+notation.
+The gain ``n * C[n] / 32768`` is exactly 1 for 1, 2 and 4 taps and within
+2^-14 of 1 for the others.
+``S`` still sums at most seven taps, so it stays within 21 bits.
+
+**Length and timing.**
+The difference energy, the tone energy, the thresholds and the length code in
+``STATUS[5:4]`` are A0's, because they are formed from the raw words before
+the sweep.
+The masks are formed in the same cycle as in A0 and the change adds no
+register stage, so the sweep, pass 0 and the LTF latency keep their timing.
+Tone 0's window now depends on the length, which is chosen in the cycle that
+tone reaches the masks (Budgets, Latency).
+
+**Register bit.**
+B0 adds ``symmetric_window``, bit 1 of the segment ``CONTROL`` register,
+reset 0.
+The bit is unused in A0 (it reads 0 and writes to it have no effect), so the
+register map keeps its addresses.
+We keep a way back to A0's window for two reasons:
+
+* The change still awaits the link-level results, and the bit lets firmware
+  choose the window per segment without another stepping.
+* The mean position of a one-sided window's taps lies off the centre tone.
+  On a channel whose gain or phase slopes across the band this adds a bias
+  that the symmetric window does not have, while on a flat channel the
+  longer average lowers the noise at the edge tones. In case
+  ``b0_edges_sloped`` (a 100 ns delay, 2 LSB of noise) the model's pass 0
+  has an error of -29.9 dB at the tones within three of a null with edge
+  smoothing, against -51.5 dB with A0's window on the same stimulus.
+
+The bit adds one flop to the existing ``CONTROL`` register, on that
+register's clock gate and scan chain.
+
+Pilot-loss flag
+~~~~~~~~~~~~~~~
+
+The pilot-loss flag is a sticky bit that tells the MAC firmware that the
+pilots of a symbol carried too little signal for the fit to be trusted.
+A0 has neither the flag nor its threshold, and every other rule of the tracker
+numerics holds for both steppings.
+
+When a symbol closes, its weight sum ``S0`` (the value that ``WEIGHT_SUM``
+takes) is compared with the register ``LOSS_THRESHOLD``.
+
+* The flag ``STATUS[0]`` (``pilot_loss``) is set when
+  ``S0 < 64 * LOSS_THRESHOLD``, compared unsigned. In bits, ``S0[21:18]`` is
+  zero and ``S0[17:6]`` is below ``LOSS_THRESHOLD[11:0]``. ``S0[5:0]`` take no
+  part.
+* ``S0`` is the sum of the 64 weights, each the CORDIC magnitude of a pilot
+  correlation divided by 512, so it is a magnitude and never negative.
+* The compare is strict. A sum of exactly ``64 * LOSS_THRESHOLD`` does not set
+  the flag. A threshold of 0 never sets it, also for a sum of 0, and a
+  threshold of 0xFFF sets it for every sum below 262,080.
+* Only a symbol that closes is compared. A symbol whose pilot count is cleared
+  before its 64th pilot is never compared.
+* Only a write of 1 and a reset clear the flag. Packet starts, packet ends and
+  later symbols above the threshold leave it set.
+
+We compare bits 17:6 because the threshold must reach well below the usual
+signal level. In the test configuration a symbol sums to 48,000 to 74,000
+(cases ``workload``, ``flat_shift`` and ``b0_threshold``). Bits 17:6 give
+thresholds from 64 to 262,080 in steps of 64, which is about 30 dB below that
+level to 6 dB above it. The top twelve bits (21:10) would step by 1,024, so a
+threshold 20 dB below the test level (about 600) could not be set. A sum of
+2^18 or more is never below the threshold.
+
+Timing and priority
+^^^^^^^^^^^^^^^^^^^
+
+* The compare takes the running weight sum (``sum_weight``) at the edge at
+  which ``WEIGHT_SUM`` loads, and the flag is set at that same edge.
+  The threshold is taken as it stands before that edge.
+* A write of 1 to ``STATUS[0]`` clears the flag at the edge at which every
+  tracker register write takes effect, the cycle after the access register.
+  A write of 0 to bit 0 changes nothing. ``STATUS[31:1]`` read 0 and ignore
+  writes.
+* When a set and a clear meet at one edge, the set wins and the flag stays
+  set, as for the segments' overrun flag and the top's ``STATUS`` bits.
+* A threshold write that takes effect at the edge of a compare applies from
+  the next symbol.
+* A read returns the flag and the threshold as they stand before the edge at
+  which the read data is registered, so a read that meets a set returns the
+  old flag.
+* A reset of the block clears the flag and ``LOSS_THRESHOLD``. Pilots and sums
+  in flight are dropped as in A0, so a symbol cut by the reset never sets the
+  flag. The threshold returns to 0, so the flag stays clear until the
+  threshold is written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reset
+     - Contents
+   * - ``STATUS``
+     - 0
+     - [0] ``pilot_loss``, write 1 to clear
+   * - ``LOSS_THRESHOLD``
+     - 0
+     - [11:0] threshold in units of 64 of ``S0``
+
+Implementation
+^^^^^^^^^^^^^^
+
+The change lies in ``ce_tracker_registers`` alone.
+That block already receives ``symbol_done`` and ``sum_weight``, the register
+bus brings it 16 bits of write data, and the top's decoder routes tracker
+addresses 0x00 to 0x07, so neither ``ce_tracker`` nor the top changes.
+With ``set`` and ``clear`` the terms of the edge:
+
+* ``set = symbol_done & (sum_weight[21:18] == 0) & (sum_weight[17:6] < loss_threshold)``
+* ``clear = write_strobe & (access_address == 0x03) & access_data[0]``
+* ``pilot_loss`` becomes ``set | (pilot_loss & ~clear)``, and 0 in reset.
+* ``loss_threshold`` takes ``access_data[11:0]`` on a write to 0x07, and 0 in
+  reset.
+* The read multiplexer returns ``{31'd0, pilot_loss}`` at 0x03 and
+  ``{20'd0, loss_threshold}`` at 0x07.
+
+This is about 60 gates (the 12-bit compare, the zero test of bits 21:18, the
+flag terms, the decode of 0x07 and two more read inputs) and 13 flops.
+The clock tree is frozen, so the 13 flops are clocked by ``clk_bb`` with a
+multiplexer that holds their value, and no clock gate is added. They join
+existing clock leaves and scan chains.
+
+Model and cases
+~~~~~~~~~~~~~~~
+
+The reference model takes the stepping as a setting: ``Segment(revision)``,
+``Tracker(revision)`` and ``Block(lanes, revision)``, with ``'A0'`` the
+default. ``Block`` passes its revision to its segments and its tracker.
+Every A0 case regenerates byte for byte with the model at A0.
+
+* At B0 the block model applies the tracker's register accesses and the flag
+  at the RTL's edges, which the interface specification gives at the pins, so
+  that a clear, a threshold write or a read can meet a set in one cycle.
+* ``python3 model/make_cases_b0.py`` writes every B0 case, the folders
+  ``b0_*`` in tests/cases/, with the model at B0, so both changes are active
+  in every case.
+  It checks what each case is for: the forced lengths and the counts of taps
+  reached, that the segments with ``symmetric_window`` set give exactly A0's
+  rows in ``b0_symmetric`` (the model at A0 runs the same stimulus), and that
+  each tracker ``STATUS`` read gives the value the case is built for. The
+  bounds of the verification section apply to ``b0_edges_flat`` (1.5 LSB)
+  and ``b0_workload`` (3 dB).
+* The B0 design files (designs/ce_segment-b0.json, designs/ce_tracker-b0.json
+  and designs/wismar_ce-b0.json) run the B0 cases on B0's sources.
+* A0's cases run on A0 alone and B0's cases on B0 alone. A length of 3 or more
+  gives other rows at the edge tones in B0, and the tracker ``STATUS`` and
+  ``LOSS_THRESHOLD`` reads differ between the steppings.
+* The largest weight sum in the cases is 526,343, so the zero test of the
+  pilot-loss compare is exercised on ``S0[19:18]`` but not on
+  ``S0[21:20]``.

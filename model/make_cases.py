@@ -716,7 +716,11 @@ def write_case(name, lanes, out_root):
         if lane.running is not None or lane.holding is not None or lane.status_pending:
             raise RuntimeError('%s: passes still running at the end of the stimulus' % name)
 
-    folder = os.path.join(out_root, name)
+    write_files(os.path.join(out_root, name), stimulus, block)
+    return block, stimulus
+
+
+def write_files(folder, stimulus, block):
     if os.path.isdir(folder):
         shutil.rmtree(folder)
     os.makedirs(folder)
@@ -745,10 +749,9 @@ def write_case(name, lanes, out_root):
     phasors.append((1 << 88) - 1)
     hex_lines(os.path.join(folder, 'expect_phasor.hex'), phasors, 22)
 
-    meta = [len(stimulus.cycles)] + counts + [len(replies), len(pilots), len(phasors), lanes,
+    meta = [len(stimulus.cycles)] + counts + [len(replies), len(pilots), len(phasors), stimulus.lanes,
                                                DRAIN, stimulus.packets, block.top_status, 0, 0, 0, 0]
     hex_lines(os.path.join(folder, 'meta.hex'), meta, 8)
-    return block, stimulus
 
 
 def accuracy(block, stimulus):

@@ -1,6 +1,8 @@
 TONES = 1024
 PILOTS = 16
 
+REVISIONS = ('A0', 'B0')
+
 # REGISTER ADDRESSES
 CONTROL = 0x00
 STATUS = 0x01
@@ -17,6 +19,8 @@ POLARITY_OFFSET = 0x0D
 PILOT_POSITION = 0x10
 TRAINING_SIGN = 0x20
 POLARITY = 0x40
+
+SYMMETRIC_WINDOW = 0x2  # CONTROL bit of B0
 
 # Writable bits of every mapped register, STATUS apart
 REGISTER_MASK = {
@@ -108,7 +112,13 @@ def entry(word, r, s):
 
 
 class Segment:
-    def __init__(self):
+    def __init__(self, revision='A0'):
+        if revision not in REVISIONS:
+            raise ValueError('unknown revision %s' % revision)
+        self.revision = revision
+        self.register_mask = dict(REGISTER_MASK)
+        if self.revision == 'B0':
+            self.register_mask[CONTROL] |= SYMMETRIC_WINDOW
         self.reset()
 
     def reset(self):
@@ -124,8 +134,8 @@ class Segment:
         if address == STATUS:
             if data & 1:
                 self.overrun = 0
-        elif address in REGISTER_MASK:
-            self.registers[address] = data & REGISTER_MASK[address]
+        elif address in self.register_mask:
+            self.registers[address] = data & self.register_mask[address]
 
     def read_register(self, address):
         if address == STATUS:
@@ -247,7 +257,7 @@ class Segment:
         return filled
 
     def tap_masks(self, classes, k, half):
-        """Left and right mask bits for d = 1 to 3, base rule."""
+        """Left and right mask bits for d = 1 to 3."""
         def room(direction):
             count = 0
             for d in (1, 2, 3):
@@ -256,9 +266,15 @@ class Segment:
                     break
                 count += 1
             return count
-        width = min(half, room(-1), room(1))
-        mask = tuple(1 if d <= width else 0 for d in (1, 2, 3))
-        return mask, mask
+        if self.edge_smoothing():
+            widths = min(half, room(-1)), min(half, room(1))
+        else:
+            widths = (min(half, room(-1), room(1)),) * 2
+        return tuple(tuple(1 if d <= width else 0 for d in (1, 2, 3)) for width in widths)
+
+    def edge_smoothing(self):
+        """B0 keeps each side of the window as long as its own room allows."""
+        return self.revision == 'B0' and not self.registers[CONTROL] & SYMMETRIC_WINDOW
 
     def sweep(self, classes):
         filled = self.pilot_fill(classes)

@@ -2,12 +2,13 @@
 
 Interface used by the block model::
 
-    tracker = Tracker()
+    tracker = Tracker()                              # A0, or Tracker('B0')
     tracker.reset()                                  # rst_n asserted
     tracker.sequence_event(kind, symbol)             # sequence_valid beat
     result = tracker.add_pilot(segment, tone, corr_i, corr_q)
     tracker.write_register(address, data)
     data = tracker.read_register(address)
+    tracker.register_edge(weight_sum, writes)        # B0: one edge of the registers
 
 add_pilot returns None until the 64th pilot since the last data symbol or
 packet start event. On that pilot it returns the phasors that ce_tracker
@@ -21,6 +22,9 @@ drives with phasor_valid::
          weight_sum=int)
 
 after which the prediction for the next symbol is already updated.
+In B0 the pilot-loss flag is not set by add_pilot. The caller passes the
+closing symbol's weight sum to register_edge at the edge where WEIGHT_SUM
+loads, together with any register write that takes effect at that edge.
 A sequence event of kind 0 with symbol 0 starts a packet and clears the loop.
 The sums are exact integers, so the order in which pilots are added does not
 change any result.
@@ -82,6 +86,10 @@ RECIPROCAL_SEED = (
 DETERMINANT_MINIMUM = 1 << 22
 GAIN_PROPORTIONAL_RESET = 0x6000
 GAIN_INTEGRAL_RESET = 0x1000
+REVISIONS = ('A0', 'B0')
+LOSS_SHIFT = 6                # LOSS_THRESHOLD counts the weight sum in units of 64
+LOSS_THRESHOLD_MASK = 0xFFF
+PILOT_LOSS = 0x1              # STATUS bit
 
 # REGISTER ADDRESSES
 CONTROL = 0x00
@@ -91,6 +99,7 @@ STATUS = 0x03
 WEIGHT_SUM = 0x04
 PHASE = 0x05
 SLOPE = 0x06
+LOSS_THRESHOLD = 0x07         # B0
 
 
 # HELPERS
@@ -232,14 +241,25 @@ def scale(gain, error):
     return round_shift(gain * error, 15)
 
 
+# PILOT-LOSS FLAG
+def pilot_lost(weight_sum, threshold):
+    """Weight sum below 64 times the threshold: bits 21:18 clear and bits 17:6 below it."""
+    return weight_sum < threshold << LOSS_SHIFT
+
+
 class Tracker:
-    def __init__(self):
+    def __init__(self, revision='A0'):
+        if revision not in REVISIONS:
+            raise ValueError('unknown revision %s' % revision)
+        self.revision = revision
         self.reset()
 
     def reset(self):
         self.gain_proportional = GAIN_PROPORTIONAL_RESET
         self.gain_integral = GAIN_INTEGRAL_RESET
         self.weight_sum = 0
+        self.loss_threshold = 0
+        self.pilot_loss = 0
         self.clear_loop()
         self.result = None
 
@@ -311,12 +331,20 @@ class Tracker:
             self.gain_proportional = data & 0xFFFF
         elif address == GAIN_INTEGRAL:
             self.gain_integral = data & 0xFFFF
+        elif self.revision == 'B0' and address == LOSS_THRESHOLD:
+            self.loss_threshold = data & LOSS_THRESHOLD_MASK
+        elif self.revision == 'B0' and address == STATUS and data & PILOT_LOSS:
+            self.pilot_loss = 0
 
     def read_register(self, address):
         if address == GAIN_PROPORTIONAL:
             return self.gain_proportional
         if address == GAIN_INTEGRAL:
             return self.gain_integral
+        if self.revision == 'B0' and address == STATUS:
+            return self.pilot_loss
+        if self.revision == 'B0' and address == LOSS_THRESHOLD:
+            return self.loss_threshold
         if address == WEIGHT_SUM:
             return self.weight_sum
         if address == PHASE:
@@ -324,3 +352,15 @@ class Tracker:
         if address == SLOPE:
             return self.slope & 0xFFFFFF
         return 0
+
+    def register_edge(self, weight_sum=None, writes=()):
+        """One clock edge of the B0 registers.
+
+        The compare takes the threshold from before the edge, and a set wins
+        over a clear at the same edge.
+        """
+        lost = weight_sum is not None and pilot_lost(weight_sum, self.loss_threshold)
+        for address, data in writes:
+            self.write_register(address, data)
+        if lost:
+            self.pilot_loss = 1

@@ -25,6 +25,13 @@ TOP_CONTROL = 0x01
 TOP_STATUS = 0x02
 TRACKER_REGISTERS = 8
 
+# B0 TRACKER REGISTER TIMING
+# Measured on the A0 RTL, and exact when the last pilots of a symbol reach the
+# pins on all four lanes in one cycle, as in the test configuration.
+CLOSE_DELAY = 28      # last pilot tone in to the edge at which WEIGHT_SUM loads
+ACCESS_DELAY = 3      # config word in to the edge at which a tracker register acts
+TRACKER_RESULTS = (tracker_model.WEIGHT_SUM, tracker_model.PHASE, tracker_model.SLOPE)
+
 
 class TimingRace(Exception):
     pass
@@ -54,8 +61,9 @@ class Lane:
 
 
 class Block:
-    def __init__(self, lanes=2):
+    def __init__(self, lanes=2, revision='A0'):
         self.lanes_parameter = lanes
+        self.revision = revision
         self.lane = [Lane() for _ in range(4)]
         self.replies = []
         self.pilots = []
@@ -67,9 +75,12 @@ class Block:
 
     # RESET
     def reset(self):
-        self.segments = [segment.Segment() for _ in range(4)]
-        self.tracker = tracker_model.Tracker()
+        self.segments = [segment.Segment(self.revision) for _ in range(4)]
+        self.tracker = tracker_model.Tracker(self.revision)
         self.tracker.reset()
+        self.tracker_events = []  # B0: (edge, kind, payload) of closes and tracker accesses
+        self.tracker_accesses = []
+        self.tracker_closes = []
         self.receive_enable = 0
         self.control = 0
         self.enable_writes = []   # (cycle, value) of CONTROL writes not yet in effect
@@ -92,6 +103,9 @@ class Block:
                 lane.running[0].may_cut = True
             if lane.groups:
                 lane.groups.append(('reset', start))
+        if any(kind == 'read' for _, kind, _ in self.tracker_events):
+            self.races.append((0, 'tracker read against reset, cycle %d' % cycle))
+        self.replies = [reply for reply in self.replies if reply is not None]
         self.reset()
 
     # REGISTER BUS
@@ -119,7 +133,10 @@ class Block:
                     self.segments[index].write_register(register, value)
                     self.classes[index] = None
             elif target == 6 and register < TRACKER_REGISTERS:
-                self.tracker.write_register(register, value)
+                if self.revision == 'B0':
+                    self.tracker_events.append((cycle + ACCESS_DELAY, 'write', (register, value)))
+                else:
+                    self.tracker.write_register(register, value)
             return
         unmapped = 0
         result = 0
@@ -139,6 +156,10 @@ class Block:
             else:
                 unmapped = 1
         elif target == 6 and register < TRACKER_REGISTERS:
+            if self.revision == 'B0':
+                self.tracker_events.append((cycle + ACCESS_DELAY, 'read', (register, len(self.replies))))
+                self.replies.append(None)
+                return
             result = self.tracker.read_register(register) & 0xFFFFFFFF
         else:
             unmapped = 1
@@ -276,6 +297,9 @@ class Block:
                 result = self.tracker.add_pilot(index, position, correlation[0], correlation[1])
                 if result is not None:
                     self.fits.append(result['fit_valid'])
+                    if self.revision == 'B0':
+                        lockstep = [p[:4] for p in self.pilots[-4:]] == [(self.packet, n, m, lane) for lane in range(4)]
+                        self.tracker_events.append((cycle + CLOSE_DELAY, 'close', (result['weight_sum'], lockstep)))
                     self.pending_loads.append((cycle + LOOP_DELAY, self.packet, n, result))
                     for other in self.lane:
                         other.passes_expected += 1
@@ -287,6 +311,49 @@ class Block:
             self.phasors.append((packet, symbol, index, start, step))
             rows = self.segments[index].rotation_pass(start, step)
             self.new_pass(index, (rows, (packet, symbol + 1)), cycle)
+
+    # B0 TRACKER REGISTERS
+    # Closes and accesses act at the RTL's edges, so that a clear, a threshold
+    # write or a read can meet a close in one cycle as in the RTL.
+    def check_tracker_race(self, access, close):
+        access_edge, register = access
+        close_edge, lockstep = close
+        if register in TRACKER_RESULTS:
+            # The model's results change at the last pilot, the RTL's at the close or later.
+            near = close_edge - CLOSE_DELAY <= access_edge <= close_edge + TIMING_MARGIN
+        else:
+            near = not lockstep and abs(access_edge - close_edge) < TIMING_MARGIN
+        if near:
+            self.races.append((access_edge - close_edge, 'tracker register %d against a close at edge %d'
+                               % (register, close_edge)))
+
+    def tracker_edge(self, cycle):
+        events = [event for event in self.tracker_events if event[0] == cycle]
+        if not events:
+            return
+        self.tracker_events = [event for event in self.tracker_events if event[0] != cycle]
+        weight_sum = None
+        writes = []
+        for _, kind, payload in events:
+            if kind == 'close':
+                weight_sum = payload[0]
+                close = (cycle, payload[1])
+                for access in self.tracker_accesses:
+                    self.check_tracker_race(access, close)
+                self.tracker_closes.append(close)
+                continue
+            register = payload[0]
+            access = (cycle, register)
+            for close in self.tracker_closes:
+                self.check_tracker_race(access, close)
+            self.tracker_accesses.append(access)
+            if kind == 'write':
+                writes.append(payload)
+            else:
+                address = (6 << 8) | register
+                value = self.tracker.read_register(register) & 0xFFFFFFFF
+                self.replies[payload[1]] = value | (address << 32)
+        self.tracker.register_edge(weight_sum, writes)
 
     # CYCLE LOOP
     def run(self, stimulus):
@@ -300,6 +367,9 @@ class Block:
                 if cycle == reset_start + RESET_DEPTH and cycle >= RESET_DEPTH:
                     self.apply_reset(cycle, reset_start)
                 continue
+
+            if self.revision == 'B0':
+                self.tracker_edge(cycle)
 
             due = [p for p in self.pending_passes if p[0] <= cycle]
             self.pending_passes = [p for p in self.pending_passes if p[0] > cycle]
@@ -325,4 +395,6 @@ class Block:
                     self.tone_beat(index, beat[0], beat[1], beat[2], cycle)
 
             self.advance_passes(cycle, ready)
+        if None in self.replies:
+            raise RuntimeError('tracker reads still pending at the end of the stimulus')
         return self
