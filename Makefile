@@ -231,6 +231,54 @@ build/pnr/%/views/done: build/pnr/%/final.def
 build/pnr/wismar_ce/placed.def: $(foreach partition,$(PARTITIONS),build/pnr/$(partition)/views/done)
 build/pnr/wismar_ce/final.gds: $(foreach partition,$(PARTITIONS),build/pnr/$(partition)/final.gds)
 
+# HAND-OFF
+# The hard macro that chip integration receives for one revision, in build/handoff/REVISION/:
+# each level's GDS, netlist, abstract, Liberty, parasitics and constraints. The inputs are each
+# level's final layout, and a revision laid out in flow variants of its own names them on the
+# command line (make handoff REVISION=B0 HANDOFF_ODB_wismar_ce=... and so on).
+REVISION ?= A0
+HANDOFF_DIR = build/handoff/$(REVISION)
+handoff_results = build/pnr/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
+
+HANDOFF_ODB_ce_segment ?= $(call handoff_results,ce_segment)/6_final.odb
+HANDOFF_DEF_ce_segment ?= $(call handoff_results,ce_segment)/6_final.def
+HANDOFF_NETLIST_ce_segment ?= $(call handoff_results,ce_segment)/6_final.v
+HANDOFF_GDS_ce_segment ?= $(call handoff_results,ce_segment)/6_final.gds
+HANDOFF_VIEWS_ce_segment ?= build/pnr/ce_segment/views
+
+HANDOFF_ODB_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.odb
+HANDOFF_DEF_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.def
+HANDOFF_NETLIST_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.v
+HANDOFF_GDS_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.gds
+HANDOFF_VIEWS_ce_tracker ?= build/pnr/ce_tracker/views
+
+HANDOFF_ODB_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.odb
+HANDOFF_DEF_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.def
+HANDOFF_NETLIST_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.v
+HANDOFF_GDS_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.gds
+
+handoff_inputs = $(HANDOFF_ODB_$(1)) $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1)) $(HANDOFF_GDS_$(1))
+
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(PARTITIONS)): handoff-%:
+	TOOL_THREADS=$(TOOL_THREADS) LAYOUT_TOOL=$(LAYOUT_TOOL) tools/handoff.sh --out $(HANDOFF_DIR) \
+		--views $(HANDOFF_VIEWS_$*) $* $(call handoff_inputs,$*)
+
+# The top's timing views are read with the partitions' hand-off views.
+handoff-wismar_ce: $(addprefix handoff-,$(PARTITIONS))
+	TOOL_THREADS=$(TOOL_THREADS) LAYOUT_TOOL=$(LAYOUT_TOOL) tools/handoff.sh --out $(HANDOFF_DIR) \
+		$(addprefix --partition ,$(PARTITIONS)) wismar_ce $(call handoff_inputs,wismar_ce)
+
+handoff: handoff-wismar_ce
+	$(PYTHON) scripts/check_gds_blocks.py $(HANDOFF_DIR)/wismar_ce/wismar_ce.gds --top wismar_ce \
+		--block ce_segment=4 --block ce_tracker=1
+	$(PYTHON) scripts/check_views.py $(HANDOFF_DIR) $(LEVELS)
+	TOOL_THREADS=$(TOOL_THREADS) tools/handoff_sdc_check.sh $(HANDOFF_DIR) $(LEVELS)
+	$(PYTHON) scripts/pin_map.py $(HANDOFF_DEF_wismar_ce) --csv $(HANDOFF_DIR)/wismar_ce/wismar_ce_pins.csv
+	cd $(HANDOFF_DIR) && find $(LEVELS) -type f -not -path "*/logs/*" | sort | xargs stat -c "%s %n" > files.txt
+	cat $(HANDOFF_DIR)/files.txt
+
 # PROJECT CHECKS ON THE LAYOUT
 # What the sign-off command does not judge: scan shift through every chain of the final
 # netlists, flat timing across the levels, the clock trees' insertion delay and skew, each

@@ -5,6 +5,7 @@ Wismar-CE is delivered as one hard macro, ``wismar_ce``, built from four
 copies of the segment partition ``ce_segment`` and one ``ce_tracker``.
 The chip top sees only ``wismar_ce``.
 These notes give what the chip top must provide and what it receives.
+The macro measures 588.6 x 294.3 um, with its long side to the south.
 
 Clock and reset
 ---------------
@@ -19,13 +20,158 @@ Clock and reset
   ``CONTROL.receive_enable`` (top register 0x01). The detector writes it only
   between packets.
 
+The load of ``clk_bb`` and the macro's insertion delay come from its timing
+views (run R13, functional mode, extracted parasitics, 5% derates).
+The earliest and latest arrival are the views' clock tree paths at a 20 ps
+transition on ``clk_bb``.
+The mean arrival is that of the top's own registers, from which the port
+budgets count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pin capacitance (fF)
+     - Earliest arrival (ps)
+     - Latest arrival (ps)
+     - Mean arrival (ps)
+   * - SS
+     - 3.29
+     - 457
+     - 550
+     - 520.0
+   * - TT
+     - 3.48
+     - 359
+     - 423
+     - 397.4
+   * - FF
+     - 3.75
+     - 299
+     - 354
+     - 327.9
+
+The chip top should clock the registers that talk to the macro's ports at the
+mean arrival, so that each port keeps the budget below.
+
+Pins
+----
+
+Every signal pin sits on the south or the west edge, and the north and east
+edges are free.
+The 460 bus pins are M5 pins at a pitch of 1.104 um on the south edge, each
+lane under its own segment, in the order ``tone_seg0``, ``matrix_seg0``,
+``tone_seg1``, ``matrix_seg1`` and so on from west to east.
+The positions are pin centres in um from the macro's south-west corner.
+
+.. list-table:: South edge (M5, x positions)
+   :header-rows: 1
+
+   * - Pins
+     - Group
+     - Count
+     - From
+     - To
+   * - 1 to 52
+     - ``tone_seg0_*``
+     - 52
+     - 9.564
+     - 65.868
+   * - 53 to 115
+     - ``matrix_seg0_*``
+     - 63
+     - 66.972
+     - 135.420
+   * - 116 to 167
+     - ``tone_seg1_*``
+     - 52
+     - 147.804
+     - 204.108
+   * - 168 to 230
+     - ``matrix_seg1_*``
+     - 63
+     - 205.212
+     - 273.660
+   * - 231 to 282
+     - ``tone_seg2_*``
+     - 52
+     - 314.988
+     - 371.292
+   * - 283 to 345
+     - ``matrix_seg2_*``
+     - 63
+     - 372.396
+     - 440.844
+   * - 346 to 397
+     - ``tone_seg3_*``
+     - 52
+     - 453.228
+     - 509.532
+   * - 398 to 460
+     - ``matrix_seg3_*``
+     - 63
+     - 510.636
+     - 579.084
+
+Within each lane the pins follow each other at the full pitch, every bus with
+bit 0 to the west:
+
+.. list-table:: Order within lane S
+   :header-rows: 1
+
+   * - Place in the lane
+     - Pins
+   * - 1 to 4
+     - ``tone_segS_valid``, ``tone_segS_kind[0:1]``, ``tone_segS_first``
+   * - 5 to 52
+     - ``tone_segS_rx0_i[0:11]``, ``_rx0_q``, ``_rx1_i``, ``_rx1_q``
+   * - 53 to 67
+     - ``matrix_segS_valid``, ``_ready``, ``_kind[0:1]``, ``_tone[0:9]``, ``_row``
+   * - 68 to 115
+     - ``matrix_segS_entry0_i[0:11]``, ``_entry0_q``, ``_entry1_i``, ``_entry1_q``
+
+.. list-table:: West edge (M4, y positions)
+   :header-rows: 1
+
+   * - Pins
+     - Group
+     - Count
+     - From
+     - To
+   * - 1
+     - ``clk_bb``
+     - 1
+     - 2.988
+     - 2.988
+   * - 2
+     - ``rst_n``
+     - 1
+     - 3.468
+     - 3.468
+   * - 3
+     - ``scan_en``
+     - 1
+     - 3.948
+     - 3.948
+   * - 4 to 15
+     - ``scan_in[0:11]``
+     - 12
+     - 4.428
+     - 9.708
+   * - 16 to 27
+     - ``scan_out[0:11]``
+     - 12
+     - 10.188
+     - 15.468
+
+The west pins are at a pitch of 0.48 um.
+The full list, one pin a row with its edge, order, layer and position, is
+written by ``make handoff`` to ``wismar_ce/wismar_ce_pins.csv`` in the
+hand-off folder, from the top's final DEF (``scripts/pin_map.py``).
+
 Ports and budgets
 -----------------
 
-* The 460 bus pins sit on the south edge in the order ``tone_seg0``,
-  ``matrix_seg0``, ``tone_seg1``, ``matrix_seg1`` and so on from west to east,
-  each lane under its own segment. ``clk_bb``, ``rst_n``, ``scan_en``,
-  ``scan_in[11:0]`` and ``scan_out[11:0]`` sit on the west edge.
 * Input budget on ``tone_*``: 330 ps after the clock at the macro's registers.
   Output budget on ``matrix_*``: 400 ps, and the same input budget on
   ``matrix_segS_ready``. Port delays count from the mean clock arrival at the
@@ -36,6 +182,57 @@ Ports and budgets
 * Drivers and loads assumed at every port: ``BUFx4_ASAP7_75t_L`` and 10 fF.
 * In shift mode every port has 3.0 ns on each side.
 
+The committed constraints find the mean arrival in the timer session itself,
+and time every port budget from the register whose clock arrives nearest to
+it, with that register's early arrival for hold and its late arrival for
+setup.
+The hand-off constraints give these arrivals as numbers for each corner
+instead, so that they read in any SDC timer.
+Each port delay there counts from the clock edge at ``clk_bb``: an input's
+delay is its budget plus the arrival, and an output's is its budget less the
+arrival.
+The macro's figures, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Early / late arrival
+     - ``tone_*`` input max / min
+     - ``matrix_segS_ready`` input max / min
+     - ``matrix_*`` output max / min
+   * - SS
+     - 520.0
+     - 484.4 / 555.9
+     - 885.9 / 484.4
+     - 955.9 / 484.4
+     - -155.9 / -484.4
+   * - TT
+     - 397.4
+     - 370.7 / 424.1
+     - 754.1 / 370.7
+     - 824.1 / 370.7
+     - -24.1 / -370.7
+   * - FF
+     - 327.9
+     - 305.5 / 350.4
+     - 680.4 / 305.5
+     - 750.4 / 305.5
+     - 49.6 / -305.5
+
+The chip top uses the file of the corner that it times, with that corner's
+Liberty and parasitics and the clock propagated.
+Note that the numbers hold only for this layout, because the arrivals move
+with every clock tree.
+Timed with the mean alone, the input paths would gain about 35 ps at SS and
+the output paths lose as much, against the macro's sign-off.
+In shift mode, a timer that reads the kit's sequential libraries as they are
+leaves the registers behind the clock gates unclocked, because the gate's
+falling arc carries a ``when`` condition that is false with ``scan_en`` at 1.
+Sign-off and the hand-off sessions read copies without that condition, and the
+chip top must do the same to time shift mode.
+
 Scan
 ----
 
@@ -45,18 +242,84 @@ Scan
 * ``scan_en`` is held at 0 in functional mode and at 1 in shift. The clock
   gates take it as their test enable.
 
+The chains of the final netlists, traced by ``scripts/scan_chains.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Lies in
+     - Flops
+     - Inverted
+   * - 0 to 7
+     - ``u_segment0`` to ``u_segment3``, two each
+     - 5,415 each
+     - yes
+   * - 8, 9
+     - ``u_tracker``
+     - 1,552 each
+     - no
+   * - 10, 11
+     - the top's own registers
+     - 884 each
+     - no
+
+An inverted chain shifts out the complement of the bits shifted in, because
+the kit's scan flop has only an inverted output.
+The chains hold 48,192 flops in all.
+At 100 MHz the longest chain loads in 5,415 cycles (54.2 us), and the next
+load shifts the previous contents out.
+
 Power
 -----
 
 * Supplies are ``VDD`` and ``VSS`` on the macro's M7 straps, which run
-  north-south. We assume the chip's M8 straps cross them east-west, VDD and
-  VSS alternating, each net at a pitch of no more than 50 um, and that each
-  crossing is a supply point. Sign-off feeds the macro only at these
-  crossings, with the VDD straps 25 um above the macro's south edge and
-  every 50 um from there, and each VSS strap 25 um above a VDD strap. The
-  static drop inside the macro is held to 1.5% of the supply at each level
-  (top and partition), so the two add to at most 3%.
+  north-south. The straps are 0.544 um wide, with a VDD and a VSS strap
+  0.192 um apart every 10.8 um. We assume the chip's M8 straps cross them
+  east-west, VDD and VSS alternating, each net at a pitch of no more than
+  50 um, and that each crossing is a supply point. Sign-off feeds the macro
+  only at these crossings, with the VDD straps 25 um above the macro's south
+  edge and every 50 um from there, and each VSS strap 25 um above a VDD
+  strap. The static drop inside the macro is held to 1.5% of the supply at
+  each level (top and partition), so the two add to at most 3%.
 * Each of the 16 SRAMs counts 3.5 mW.
+
+The specification's limit of 3% per rail is taken up entirely by the two
+levels of the macro, so none of it is left for the chip's own grid.
+The drop from the chip's supply down to the M8 crossings must be budgeted by
+the chip top on top of the macro's.
+On runs R9 and R12 the worst drop inside the macro was 0.92% (the top with a
+segment), so the macro uses less than its share.
+
+Revisions
+---------
+
+A0 ships without the late changes, and the interface specification describes
+its registers.
+
+B0 stepping
+~~~~~~~~~~~
+
+B0 adds two registers and one status bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Address
+     - Field
+   * - Segment (targets 1 to 5)
+     - 0x00 ``CONTROL``
+     - [1] ``symmetric_window``
+   * - Tracker (target 6)
+     - 0x07 ``LOSS_THRESHOLD``
+     - new register
+   * - Tracker (target 6)
+     - 0x03 ``STATUS``
+     - [0] ``pilot_loss``
+
+Their behaviour is given in the interface specification's section on the B0
+stepping.
 
 Hand-off views
 --------------
@@ -64,8 +327,54 @@ Hand-off views
 For each revision (A0 without the late changes, B0 with them) the chip top
 receives the GDS, the LEF abstract, Liberty views at the slow, typical and
 fast corners, the netlist, the SPEF of each corner and the constraints of
-both modes. The flow in this repository runs through placement so far, so
-none of these views is built yet. The partitions' LEF abstracts and Liberty
-views from placement feed only the top's own placement.
+both modes, for the macro and for each partition.
+``make handoff`` builds them from the final layout of every level into
+``build/handoff/REVISION/`` (``REVISION`` is ``A0`` by default).
+B0 will be laid out in flow variants of its own, and its final database, DEF,
+netlist and GDS of each level are then given to the same target
+(``HANDOFF_ODB_LEVEL``, ``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``,
+``HANDOFF_GDS_LEVEL`` and ``HANDOFF_VIEWS_PARTITION``).
+A0 is built from the layouts of run R13.
+
+Each level has a folder of its own, ``LEVEL/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout. The macro's holds the partitions' layouts.
+   * - ``LEVEL.lef``
+     - Abstract
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing view at SS, TT and FF, each written in a session of its own
+   * - ``LEVEL.v``
+     - Final netlist, without the physical-only cells (fill, tap, decap)
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final layout
+   * - ``LEVEL.func_CORNER.sdc``, ``LEVEL.shift_CORNER.sdc``
+     - Constraints of each mode at each corner, with port delays as numbers
+   * - ``wismar_ce_pins.csv``
+     - The macro's signal pins (``wismar_ce/`` only)
+
+``files.txt`` lists every file with its size, and ``sdc_check.txt`` gives the
+result of reading each constraint file in a plain OpenSTA session on the final
+netlist.
+Each corner's view was written in a session with only that corner's
+libraries, because with several corners loaded every view takes the slow
+corner's clock-to-output, which hides hold misses at the chip top.
+The chip top reads each view at its own corner.
+
+The kit's extraction rules hold one model, so the three SPEF files of a level
+carry the same parasitics.
+
 Figures that rest on the SRAMs' typical-only view are estimates, because the
-SRAMs carry a 10% derate in place of corner views.
+SRAMs carry a 10% derate in place of corner views (in the constraints).
+This covers every figure of the segment and the macro that involves the SRAMs'
+timing, in the views too.
+The SRAMs are abstracts without layout in this kit, so their cells in the GDS
+are empty.
+The macro's timing views and constraints read the partitions through their
+own timing views, so they are estimates against flat timing of all the
+netlists with their parasitics.

@@ -1,0 +1,197 @@
+Hand-off of A0
+==============
+
+``make handoff`` builds the hard macro's hand-off of one revision into
+``build/handoff/REVISION/``, one folder a level, from each level's final
+layout.
+A0 was built from the layouts of run R13: the partitions' base variant and the
+top's ECO variant (``6_final.odb``, ``.def``, ``.v`` and ``.gds`` of each),
+with the partitions' abstracts and timing views from ``build/pnr/PARTITION/views``.
+B0 gives its own layouts through the make variables ``HANDOFF_ODB_LEVEL``,
+``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``, ``HANDOFF_GDS_LEVEL`` and
+``HANDOFF_VIEWS_PARTITION``, with ``REVISION=B0``.
+
+Steps
+-----
+
+* Each input must exist and name its level, or the level's step stops with
+  ``missing input``. This was seen with a netlist path that does not exist.
+* GDS, netlist, and for the partitions the abstract and the three timing views
+  are copied. The top's GDS from the flow already holds the partitions'
+  layouts, which the flow merges from ``ADDITIONAL_GDS``, so it is copied as
+  it is.
+* One layout-tool session a level, corner and mode reads the final database
+  with that corner's libraries alone. The functional session extracts the
+  parasitics with the kit's rules and writes the SPEF. Each session reads the
+  committed SDC with the tree built, writes it back, and puts the reference
+  register's clock arrival in place of the reference pin (late for ``-max``,
+  early for ``-min``).
+* The top's abstract and its three timing views are written in sessions of
+  their own, one corner each, from the functional SDC without
+  ``set_driving_cell``, as the partitions' views are. The flow's
+  ``generate_abstract`` step would need a view source of the top (database,
+  SDC and SPEF in the variant's results) and a typical library list, and the
+  top's flow settings have neither. Adding them would change the top's layout
+  stamp and rebuild its layout.
+* Checks: the partitions' layouts in the top's GDS, each corner's
+  clock-to-output in every view, and each hand-off SDC read in a plain
+  OpenSTA session. Then the pin list from the top's DEF and the file list.
+
+The flow's final report writes one SPEF from model 0 of the rules, and the
+ASAP7 rules hold only that model, so the hand-off extracts each corner with
+model 0. The three files of a level differ only in the last digit of a few
+resistances.
+They equal the flow's ``6_final.spef`` to the same rounding.
+
+Produced
+--------
+
+All of ``build/handoff/A0/``, 46 files and 784 MB, besides the sessions' logs
+(``files.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - ce_segment
+     - ce_tracker
+     - wismar_ce
+   * - ``LEVEL.gds``
+     - 113.5 MB
+     - 32.6 MB
+     - 166.5 MB
+   * - ``LEVEL.lef``
+     - 60 kB
+     - 88 kB
+     - 87 kB
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - 1.00, 1.01, 0.94 MB
+     - 1.42, 1.43, 1.43 MB
+     - 1.28, 1.24, 1.26 MB
+   * - ``LEVEL.v``
+     - 20.7 MB
+     - 5.7 MB
+     - 1.1 MB
+   * - ``LEVEL_CORNER.spef``, each
+     - 97.3 MB
+     - 24.7 MB
+     - 21.3 MB
+   * - ``LEVEL.func_CORNER.sdc``, ``.shift_CORNER.sdc``, each
+     - 108 kB
+     - 167 kB
+     - 154 kB
+
+``wismar_ce/wismar_ce_pins.csv`` (27 kB) lists the 487 signal pins.
+
+Checks
+------
+
+The top's GDS holds four placed copies of ``ce_segment`` and one of
+``ce_tracker``, each with its layout (997,499 and 290,140 instances inside).
+On a copy with ``ce_segment`` emptied the check failed, as it should.
+
+Clock-to-output at the least slew and load, rising, from ``clk_bb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Output
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ce_segment
+     - ``config_read_data[0]``
+     - 355.1
+     - 266.8
+     - 216.3
+   * - ce_tracker
+     - ``config_read_data[0]``
+     - 389.2
+     - 287.8
+     - 230.6
+   * - wismar_ce
+     - ``matrix_seg0_entry0_i[0]``
+     - 622.4
+     - 466.6
+     - 377.5
+
+Every output arc falls from SS to TT to FF, by a ratio of at least 1.57 from
+SS to FF, so no view carries another corner's clock-to-output.
+The check failed on a tracker folder whose fast view was the slow one (ratio
+1.00).
+
+Every one of the 18 hand-off SDC files read in ``sta`` with the kit's
+libraries and the partitions' hand-off views, on the level's final netlist,
+without an error. None sources ``sdc.tcl`` or calls its procedures. The check
+failed on the committed top SDC put in place of a hand-off file.
+
+To see that the numbers keep the signed-off checks, the top was timed at SS in
+``sta`` with its SPEF, once with the committed SDC (sign-off's procedures,
+reference pin) and once with the hand-off SDC. Worst port-path slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Committed SDC
+     - Hand-off, mean only
+     - Hand-off
+   * - ``tone_*`` in, hold
+     - 15.01
+     - 51.95
+     - 16.36
+   * - ``matrix_segS_ready`` in, setup
+     - 67.31
+     - 102.07
+     - 66.13
+   * - ``matrix_*`` out, setup
+     - 265.83
+     - 231.07
+     - 267.02
+   * - ``matrix_*`` out, hold
+     - 105.90
+     - 68.96
+     - 104.54
+
+The hand-off SDC stays within 1.4 ps of the committed one, the difference
+between the two timers' arrival at the reference register.
+Both leave one endpoint unconstrained in functional mode, the first stage of
+the reset synchronizer behind ``rst_n``.
+
+The first version put the mean arrival in place of the reference pin, as
+``mean_clock_arrival`` gives it. The timer takes the reference pin's early
+and late arrival, which lie 35 to 37 ps either side of the mean at SS, so the
+mean made the inputs look better and the outputs worse than at sign-off.
+The numbers now come from the reference register itself.
+
+The layout tool's mean arrival agrees with OpenSTA's on the same netlist and
+SPEF: 282.23 against 282.37 ps (segment, SS) and 520.01 against 519.37 ps
+(top, SS).
+
+Scan chains of the final netlists (``scripts/scan_chains.py``): 12 chains,
+eight of 5,415 flops in the segments (inverted), two of 1,552 in the tracker
+and two of 884 at the top, 48,192 flops in all.
+
+Open
+----
+
+* B0: its layouts do not exist yet. The target takes them through the make
+  variables above, and its views have not been built.
+* R13 has no sign-off record yet. It is a different layout from R9 and R12
+  (segment 131.18 x 260.20 um against 131.06 x 259.95 um, top 588.6 x
+  294.3 um against 588.06 x 294.03 um), and its clock arrivals differ (mean
+  at SS 282 ps in the segment against 319 ps at R9's sign-off, 520 ps at the
+  top against 638 ps at R12's). The integration notes give R13's figures.
+  Whether part of the segment's difference comes from sign-off's own
+  extraction was not checked.
+* In shift mode, ``sta`` with the kit's sequential libraries as they are
+  leaves the registers behind clock gates unconstrained (16,202 endpoints in
+  the segment, 5,414 in the tracker and 2,854 at the top, at SS). With the
+  copies that sign-off and the hand-off sessions read, the tracker had none.
+  The hand-off ships no edited libraries, and the integration notes tell the
+  chip top to make the same edit.
+* The top's LEF abstract and the GDS were not read in a chip-level flow, and
+  no DRC or LVS was run on the hand-off GDS beyond the levels' own sign-off.
+* The SRAMs' cells in the GDS are empty, because the kit's SRAMs are
+  abstracts.
