@@ -111,7 +111,8 @@ pilot-loop:
 	tools/pilot_loop_latency.sh
 
 # CONTINUOUS INTEGRATION
-# The function checks of every level, synthesis of every level, the segment's flow through
+# The function checks of every level, synthesis of every level, B0's patched sources (so that a
+# change to rtl/ or tb/ that breaks a patch of eco/b0 fails here), the segment's flow through
 # placement with its floorplan check and equivalence, and the early constraint check of every
 # level: the segment on its placed database, the others on their netlists.
 CI_DIR := build/ci
@@ -130,7 +131,7 @@ ci:
 	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
-ci-flow: synth place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
+ci-flow: synth b0-sources place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
 
 ci-function: reset-check pilot-loop
 	mkdir -p $(CI_DIR)
