@@ -411,3 +411,93 @@ $(B0_DIR)/sources.done: $(B0_DIR)/inputs.sha
 			{ rm -rf $(B0_DIR)/rtl $(B0_DIR)/tb; exit 1; }; \
 	done
 	touch $@
+
+# B0 LAYOUT ECO
+# B0 is synthesized from its own sources into build/synth_b0, the same way as A0. The patch of a
+# partition holds the cones of the registers whose logic differs from A0's netlist, and the flow
+# variant b0 applies it to A0's routed database (flow/eco/eco.tcl, whose edit flow/eco/LEVEL.tcl
+# runs flow/eco/apply_patch.tcl). A0's databases, targets and netlists stay as they are. A patch
+# over the specification's limit of cells a partition stops the build.
+B0_SYNTH_DIR := build/synth_b0
+B0_VARIANT := b0
+B0_CELL_LIMIT := 400
+B0_RESULTS = build/pnr/$*/results/asap7/$*/$(B0_VARIANT)
+
+.PHONY: $(addprefix synth-b0-,$(PARTITIONS)) $(addprefix eco-b0-,$(PARTITIONS)) \
+	$(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix scan-shift-b0-,$(PARTITIONS))
+
+$(addprefix synth-b0-,$(PARTITIONS)): synth-b0-%: $(B0_SYNTH_DIR)/%/synth.v
+
+$(B0_SYNTH_DIR)/%/inputs.sha: $(B0_DIR)/sources.done FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_files.py designs/$*-b0.json > $(@D)/files.next
+	cmp -s $(@D)/files.next $(@D)/files.f || cp $(@D)/files.next $(@D)/files.f
+	$(PYTHON) scripts/stamp.py $@ $(@D)/files.f constraints/$*.func.sdc tools/synth.tcl tools/tools.mk \
+		$$(cat $(@D)/files.f)
+
+$(B0_SYNTH_DIR)/%/synth.v: $(B0_SYNTH_DIR)/%/inputs.sha
+	$(call synthesize,$*,constraints/$*.func.sdc,$(@D)/files.f,$(@D)) 2>&1 | tee $(@D)/synth.log
+	@$(call synthesis_finished,$(@D)/synth.log)
+
+# The patch compares the two synthesized netlists and finds the nets that it can reuse in the
+# routed layout's own netlist, whose repair buffers and sizes differ from synthesis.
+B0_PATCHES_OUT := $(addprefix build/pnr/,$(addsuffix /b0/eco.patch,$(PARTITIONS)))
+B0_LAYOUTS := $(addprefix build/pnr/,$(addsuffix /b0/final.def,$(PARTITIONS)))
+
+$(B0_PATCHES_OUT): build/pnr/%/b0/eco.patch: build/synth/%/synth.v $(B0_SYNTH_DIR)/%/synth.v \
+		build/pnr/%/routed.def scripts/eco_patch.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_patch.py build/synth/$*/synth.v $(B0_SYNTH_DIR)/$*/synth.v \
+		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(B0_CELL_LIMIT) -o $@.tmp \
+		| tee $(@D)/patch.log
+	mv $@.tmp $@
+
+# The stage runs on a copy of the base's filled database, as the A0 ECO of the top does, with
+# the partition's edit (flow/eco/LEVEL.tcl) applying the patch.
+$(B0_LAYOUTS): build/pnr/%/b0/final.def: build/pnr/%/routed.def build/pnr/%/b0/eco.patch \
+		flow/eco/eco.tcl flow/eco/apply_patch.tcl flow/eco/%.tcl
+	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(B0_VARIANT))
+	rm -f $(@D)/final.gds $(@D)/final.v
+	mkdir -p $(B0_RESULTS)
+	cp $(PNR_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_1_base.odb
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_1_base.sdc
+	cp $(PNR_RESULTS)/6_final.spef $(B0_RESULTS)/6_1_base.spef
+	ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(B0_CELL_LIMIT) $(layout_flow) \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
+		FLOW_VARIANT=$(B0_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(B0_RESULTS)/6_1_fill.odb
+	cp $(B0_RESULTS)/6_1_base.sdc $(B0_RESULTS)/6_1_fill.sdc
+	cp $(B0_RESULTS)/6_1_base.sdc $(B0_RESULTS)/6_final.sdc
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) do-6_report
+	cp $(B0_RESULTS)/6_final.def $@
+
+$(addsuffix final.gds,$(dir $(B0_LAYOUTS))): build/pnr/%/b0/final.gds: build/pnr/%/b0/final.def
+	$(route_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) do-gds
+	cp $(B0_RESULTS)/6_final.gds $@
+
+$(addsuffix final.v,$(dir $(B0_LAYOUTS))): build/pnr/%/b0/final.v: build/pnr/%/b0/final.def
+	cp $(B0_RESULTS)/6_final.v $@
+
+$(addprefix eco-b0-,$(PARTITIONS)): eco-b0-%: build/pnr/%/b0/final.def build/pnr/%/b0/final.gds \
+	build/pnr/%/b0/final.v
+
+# EQUIVALENCE AND SCAN OF B0
+# Each partition's final B0 netlist against B0's RTL, with scan_en held low as for equiv-placed,
+# and the shift through every chain of the partitions and of the top with B0's partitions.
+$(addprefix equiv-b0-,$(PARTITIONS)): equiv-b0-%: build/pnr/%/b0/final.v $(B0_SYNTH_DIR)/%/synth.v
+	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$<,$(B0_SYNTH_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0,scan)
+
+$(addprefix scan-shift-b0-,$(PARTITIONS)): scan-shift-b0-%: build/pnr/%/b0/final.v
+	mkdir -p $(SCAN_DIR)/b0/$*
+	$(PYTHON) scripts/scan_chains.py $< -o $(SCAN_DIR)/b0/$*/chains.txt
+	tools/scan_shift.sh $* $< $(SCAN_DIR)/b0/$*/chains.txt $(SCAN_DIR)/b0/$*
+
+.PHONY: scan-shift-b0-wismar_ce
+scan-shift-b0-wismar_ce: build/pnr/wismar_ce/final.v $(addprefix scan-shift-b0-,$(PARTITIONS))
+	mkdir -p $(SCAN_DIR)/b0/wismar_ce
+	$(PYTHON) scripts/scan_chains.py $< -o $(SCAN_DIR)/b0/wismar_ce/chains.txt \
+		$(foreach partition,$(PARTITIONS),--block $(partition)=$(SCAN_DIR)/b0/$(partition)/chains.txt)
+	tools/scan_shift.sh wismar_ce $< $(SCAN_DIR)/b0/wismar_ce/chains.txt $(SCAN_DIR)/b0/wismar_ce \
+		$(foreach partition,$(PARTITIONS),build/pnr/$(partition)/b0/final.v)

@@ -281,6 +281,17 @@ inputs.
      - 0
      - 588.06 x 294.03 um, 143,575 um2 cells with the partitions
      - ECO on the top's routed layout
+   * - B0-1
+     - fc99f3d with the B0 patches
+     - ce_tracker
+     - B0 ECO on R13's routed layout, GDS, sign-off of six checks (pass)
+     - +3.9
+     - 0
+     - +1.9
+     - none in the ECO's reroute
+     - 0
+     - 22.25 x 259.95 um, 3,617 um2 cells
+     - B0 layout ECOs on the routed partitions
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
