@@ -338,13 +338,14 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 # FULL SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the project's checks. It
 # runs outside CI. The partitions are built first, one after the other. Their sign-off runs then
-# start side by side with the top's layout, and the top's sign-off starts once its GDS is written.
-# Each run's wall time and peak memory go to build/signoff/LEVEL.time. The jobs of each run
-# (SIGNOFF_JOBS_LEVEL) keep the three within the machine's 15 cores. A failing step does not stop
-# the others, and the target fails at the end if any step failed.
-SIGNOFF_JOBS_ce_segment ?= 4
-SIGNOFF_JOBS_ce_tracker ?= 3
-SIGNOFF_JOBS_wismar_ce ?= 8
+# go side by side while the top is laid out. The top's run starts once both have ended, because
+# its power, IR drop and levels checks read the partitions' own runs (in R13, started beside
+# them, it found neither). Each run's wall time and peak memory go to build/signoff/LEVEL.time.
+# The jobs of each run (SIGNOFF_JOBS_LEVEL) keep the runs within the machine's 15 cores. A
+# failing step does not stop the others, and the target fails at the end if any step failed.
+SIGNOFF_JOBS_ce_segment ?= 9
+SIGNOFF_JOBS_ce_tracker ?= 4
+SIGNOFF_JOBS_wismar_ce ?= 14
 measure = /usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
 
 signoff:
@@ -354,13 +355,14 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-ce_segment > $(SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker > $(SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
-	if $(MAKE) gds-wismar_ce && $(MAKE) feed-points-check; then \
+	$(MAKE) gds-wismar_ce && $(MAKE) feed-points-check; top_status=$$?; \
+	wait $$segment_pid || status=1; \
+	wait $$tracker_pid || status=1; \
+	if [ $$top_status -eq 0 ]; then \
 		$(MAKE) signoff-wismar_ce > $(SIGNOFF_DIR)/wismar_ce.log 2>&1 || status=1; \
 	else \
 		status=1; \
 	fi; \
-	wait $$segment_pid || status=1; \
-	wait $$tracker_pid || status=1; \
 	for level in $(LEVELS); do echo "== $$level"; tail -n 30 $(SIGNOFF_DIR)/$$level.log; done; \
 	$(MAKE) -k signoff-scripts || status=1; \
 	exit $$status
