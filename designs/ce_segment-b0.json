@@ -76,14 +76,17 @@
     ],
     "plusargs": [
       "+test=b0_workload",
-      "+test=b0_edges_flat",
-      "+test=b0_edges_sloped",
-      "+test=b0_full_band",
-      "+test=b0_narrow",
+      "+test=b0_overrun",
+      "+test=b0_reset_traffic",
+      "+test=b0_ltf_two",
+      "+test=b0_ltf_four +then=b0_window_rounding",
+      "+test=b0_flat_shift",
+      "+test=b0_edges_flat +then=b0_edges_sloped",
+      "+test=b0_full_band +then=b0_narrow",
       "+test=b0_symmetric",
       "+test=b0_threshold",
-      "+test=b0_set_clear",
-      "+test=b0_reset"
+      "+test=b0_reset",
+      "+test=b0_limits +then=b0_no_data"
     ],
     "instance": "dut.u_segment0"
   },

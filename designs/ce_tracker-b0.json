@@ -76,14 +76,15 @@
     ],
     "plusargs": [
       "+test=b0_workload",
-      "+test=b0_edges_flat",
-      "+test=b0_edges_sloped",
-      "+test=b0_full_band",
-      "+test=b0_narrow",
-      "+test=b0_symmetric",
-      "+test=b0_threshold",
-      "+test=b0_set_clear",
-      "+test=b0_reset"
+      "+test=b0_backpressure",
+      "+test=b0_reset_traffic",
+      "+test=b0_ltf_four",
+      "+test=b0_flat_shift",
+      "+test=b0_edges_flat +then=b0_edges_sloped",
+      "+test=b0_threshold +then=b0_set_clear",
+      "+test=b0_reset",
+      "+test=b0_tracker_sweep",
+      "+test=b0_limits +then=b0_no_data"
     ],
     "instance": "dut.u_tracker"
   },

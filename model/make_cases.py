@@ -34,8 +34,9 @@ TRACKING_LOSS_DB = 3.0
 class Stimulus:
     """Cycle-by-cycle inputs: (rst_n, ready[4], beats[4])."""
 
-    def __init__(self, lanes):
+    def __init__(self, lanes, revision='A0'):
         self.lanes = lanes
+        self.revision = revision
         self.cycles = []
         self.packets = 0
         self.sources = []
@@ -472,7 +473,7 @@ class PilotSteering:
     LIMIT = (1 << 23) - 1
 
     def __init__(self, stimulus, seed):
-        block = wismar_ce.Block(stimulus.lanes).run(stimulus.cycles)
+        block = wismar_ce.Block(stimulus.lanes, stimulus.revision).run(stimulus.cycles)
         self.segments = block.segments
         self.loop = block.tracker
         self.generator = np.random.default_rng(seed)

@@ -444,6 +444,21 @@ CASE_BUILDERS = {
     'b0_reset': b0_reset,
 }
 
+# A0 cases that the B0 bench needs as well, built the same way and run through the model at B0
+A0_COUNTERPARTS = {
+    'b0_backpressure': 'backpressure',
+    'b0_overrun': 'overrun',
+    'b0_reset_traffic': 'reset',
+    'b0_flat_shift': 'flat_shift',
+    'b0_ltf_two': 'ltf_two',
+    'b0_ltf_four': 'ltf_four',
+    'b0_tracker_sweep': 'tracker_sweep',
+    'b0_limits': 'limits',
+    'b0_no_data': 'no_data',
+    'b0_window_rounding': 'window_rounding',
+}
+CASE_BUILDERS.update({name: make_cases.CASE_BUILDERS[a0_name] for name, a0_name in A0_COUNTERPARTS.items()})
+
 # Cases that are also run on A0, to check and print the change at the edges
 EDGE_CASES = ('b0_edges_flat', 'b0_edges_sloped', 'b0_full_band', 'b0_narrow', 'b0_symmetric', 'b0_workload')
 
@@ -581,7 +596,7 @@ def summary(name, block, a0_block, stimulus):
 
 # FILES
 def write_case(name, lanes, out_root):
-    stimulus = make_cases.Stimulus(lanes)
+    stimulus = make_cases.Stimulus(lanes, REVISION)
     stimulus.reset(make_cases.RESET_CYCLES)
     flags = CASE_BUILDERS[name](stimulus)
     stimulus.idle_until(stimulus.now + make_cases.DRAIN)
@@ -597,6 +612,8 @@ def write_case(name, lanes, out_root):
         replies = [reply & 0xFFFFFFFF for reply in block.replies if reply >> 32 == status_address]
         if replies != flags:
             raise RuntimeError('%s: the flag reads give %s, not %s' % (name, replies, flags))
+    if name in A0_COUNTERPARTS:
+        make_cases.CASE_CHECKS.get(A0_COUNTERPARTS[name], lambda b: None)(block)
     a0_block = None
     if name in EDGE_CASES:
         a0_block = wismar_ce.Block(lanes).run(stimulus.cycles)
