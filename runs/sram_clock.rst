@@ -166,6 +166,35 @@ four jobs.
 The tracker, built again with the changed scripts, gave a final DEF identical
 to R9's.
 
+R13
+---
+
+The clean build R13 carries the same change on the RTL of commit 86cee2b,
+whose smoothing sweep and sequencer were rewritten after the freeze (plan,
+section RTL freeze), so its netlist, placement and tree differ from T3's.
+Its final report and the clock report on sign-off's extraction give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13
+   * - Hold buffers in front of the bank inputs / in their fan-in
+     - 70 / 432
+   * - Bank advance at SS, banks 0 to 3 (ps)
+     - 32.0, 34.6, 47.4, 36.3
+   * - Bank advance at FF, banks 0 to 3 (ps)
+     - 14.8, 20.0, 27.9, 21.7
+   * - Mean register arrival SS / FF (skew), ps
+     - 284.0 (23.6) / 174.3 (20.6)
+   * - Setup at SS / hold at FF, whole sign-off
+     - +27.8 / +8.1 ps
+
+The tree of this netlist is 35 ps shorter at SS than R9's, and the tap level
+(3) now gives the banks less advance, so 70 buffers stand in front of their
+inputs, under the aim of 100 a segment. The advance is still set by the tap
+level and was not tuned on R13.
+
 Not checked
 -----------
 
