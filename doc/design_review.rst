@@ -109,10 +109,11 @@ relaxed.
        about 26 ps at FF, and the SRAM inputs miss hold by 10 to 20 ps.
      - Advance set from FF hold, one or two hold buffers per SRAM input
        allowed for beside the synthesized count, free rows at the pin edges.
-       In run R9 the banks are clocked 68 to 103 ps (SS) and 16 to 59 ps
-       (FF) ahead of the registers, hold into them keeps 38 ps at FF after
-       routing, and 325 hold buffers stand in front of their 552 inputs.
-     - Run R9 (clock tree, SRAM input hold at FF, hold buffer count)
+       Each bank has a clock buffer of its own beside its pin. In run R13
+       the banks are clocked 32 to 47 ps (SS) and 15 to 28 ps (FF) ahead of
+       the registers, hold into them is met at FF after routing, and 70 hold
+       buffers stand in front of their 552 inputs (325 in R9).
+     - Runs R9 and R13 (clock tree, SRAM input hold at FF, hold buffer count)
    * - R11
      - medium
      - Recounted with pipelined multipliers the LTF latency took 18 to 23
@@ -157,8 +158,11 @@ relaxed.
        its whole boundary hides the drop between the top's straps.
      - The top analysis gives each partition its own measured power, SRAMs
        included, and each partition's analysis takes its supply only where
-       the top's straps connect to its grid.
-     - Static IR-drop run of each level at sign-off
+       the top's straps connect to its grid (``signoff/LEVEL.feeds.toml``);
+       the top is fed only where its M7 straps cross the chip's M8 straps.
+       Run R13: top 1.26% / 1.32%, segment 0.45% / 0.43%, tracker 0.09% /
+       0.08% (VDD / VSS).
+     - Static IR-drop run of each level at sign-off, ``make ir-share``
    * - R16
      - medium
      - The step phasor is Q1.14, so the slope per tone is known to 2^-15 rad.

@@ -922,8 +922,8 @@ Sizes and margins
   segment estimate and is the built value. The planned sizes are therefore
   about 67,000 cells a segment, 22,000 for the tracker and 4,000 for the top,
   about 294,000 in all with four segments, against the first 129,000. Each
-  segment's 552 SRAM inputs got 325 hold buffers after the clock tree in
-  run R9, which these counts do not include.
+  segment's 552 SRAM inputs got 70 hold buffers after the clock tree in
+  run R13 (325 in R9), which these counts do not include.
 * Vt. At most 32% SLVT cells. Synthesis maps to LVT first, flops and clock
   buffers included, and uses SLVT only on critical paths.
 * SRAMs. The macros have a typical view only, so their timing carries a 10%
@@ -966,21 +966,33 @@ synthesis (run S3) and were placed in run P2.
 Clock and scan
 --------------
 
-* ``clk_bb`` enters on the west edge. The top builds a trunk along the south
-  strip and balances its own flops against each partition's clock pin plus
-  that partition's insertion delay from its timing views. Every partition's
+* ``clk_bb`` enters on the west edge. The top's trunk of ``BUFx16f`` runs
+  east along the south strip to the tracker's pin in the middle of the die
+  and forks there, to a node midway between the two western segments' pins,
+  to one midway between the eastern two, and to the tracker, so that every
+  partition's tap is eight stages from the port. Each tap's net carries the
+  partition's clock pin and the top's sinks nearest to it (the north strip on
+  the tracker's tap), and the tree below it balances those registers against
+  the partition's insertion from its timing view with the partitions' own
+  LVT buffers, so the two share the path down to the tap. Every partition's
   clock pin is at the middle of its south edge.
+* The input stages' clock gates hang on a chain of nine ``BUFx4`` from the
+  net ahead of their tap, which clocks the tone bus registers 11 to 26 ps
+  ahead of the top's other registers at SS (within the 44.6 ps that port
+  registers may stand from the mean). Hold at the tone bus pins is timed
+  from a reference register at the mean arrival with the full derates on
+  both clock paths, so every ps of lead is a ps of hold there. In run R13 the
+  top holds 1,136 hold cells, against 5,177 in R12.
 * Inside a segment the SRAM clock pins leave the clock net before the tree
   is built. Afterwards the banks are clocked from the nearest buffer of the
-  tree's third level, through a ``BUFx12f`` of their own for the banks on
-  each such tap. In run R9 this clocks them 68 to 103 ps ahead of the mean
-  register arrival at SS and 16 to 59 ps at FF, the least for the upper
-  banks. The advance takes setup time from the address and write paths,
-  which start at registers and keep over 360 ps at SS, and gives it to the
-  registered read path. After routing, hold into the banks keeps 38 ps at FF
-  with 325 hold buffers in front of their inputs, and the 218 ps
-  clock-to-output of the read data leaves the capturing registers 113 ps of
-  hold at FF.
+  tree's third level, through a tap buffer next to it and a ``BUFx12f`` of
+  their own beside each bank's clock pin. In run R13 this clocks them 32 to
+  47 ps ahead of the mean register arrival at SS and 15 to 28 ps at FF. The
+  advance takes setup time from the address and write paths, which start at
+  registers, and gives it to the registered read path. Hold into the banks
+  is met at FF after routing with 70 hold buffers in front of their 552
+  inputs (325 in R9, where the placement estimate saw the long wire to two
+  bank pins as slow).
 * Clock gates sit behind ``ce_clock_gate`` with the test enable on
   ``scan_en``. The accumulator, window, rotation lanes, correlator and
   tracker stages are gated when idle, and register banks by their write

@@ -281,6 +281,72 @@ inputs.
      - 0
      - 588.06 x 294.03 um, 143,575 um2 cells with the partitions
      - ECO on the top's routed layout
+   * - T2
+     - f7836b5
+     - wismar_ce
+     - clock tree trials on R12's placement and R9's views, one run to GDS
+     - not routed
+     - not routed
+     - see record
+     - not routed
+     - not routed
+     - hold cells 1,121 to 1,373 a trial
+     - The top's clock distribution
+   * - T3
+     - f7836b5
+     - ce_segment
+     - routing, GDS, sign-off slack and electrical
+     - +17.0
+     - 0
+     - +9.3
+     - 1 gcell edge, free tracks
+     - 0
+     - 75,869 cells, 17,152 um2; 0 SRAM hold buffers
+     - SRAM clock buffers at the banks
+   * - T4
+     - f7836b5
+     - all
+     - sign-off power and IR drop on R9 and R12 with feed points
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - not rerun
+     - as R9 and R12
+     - IR drop fed where the levels connect
+   * - R13
+     - 86cee2b
+     - ce_segment
+     - clean build, GDS, whole sign-off (FAIL: die-area goal)
+     - +24.2
+     - 0
+     - +7.9
+     - 9 gcell edges, free tracks
+     - 0
+     - 131.18 x 260.20 um, 17,186 um2 cells; 70 SRAM hold buffers
+     - Clean sign-off of A0
+   * - R13
+     - 86cee2b
+     - ce_tracker
+     - clean build, GDS, whole sign-off (PASS)
+     - +9.0
+     - 0
+     - +5.0
+     - 1 gcell edge, free tracks
+     - 0
+     - 5,775 um2 die, 3,606 um2 cells
+     - Clean sign-off of A0
+   * - R13
+     - 86cee2b
+     - wismar_ce
+     - clean build with the ECO stage, GDS, whole sign-off (FAIL: die-area goal, levels)
+     - +54.3
+     - 0
+     - +8.0
+     - 3 gcell edges, free tracks; map in the record
+     - 0
+     - 588.60 x 294.30 um, 143,513 um2 cells with the partitions; 1,136 hold cells
+     - Clean sign-off of A0; The top's clock distribution; Congestion of the top's first global routes
    * - B0-1
      - fc99f3d with the B0 patches
      - ce_tracker
@@ -295,8 +361,8 @@ inputs.
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
-``wismar_ce_routed.png`` (R12), ``ce_segment_routed.png`` and
-``ce_tracker_routed.png`` (R9), all drawn by ``scripts/layout_picture.py``.
+``wismar_ce_routed.png``, ``ce_segment_routed.png`` and
+``ce_tracker_routed.png`` (R13), all drawn by ``scripts/layout_picture.py``.
 From R4 on the timing columns are the flow's own figures after routing, with
 extracted parasitics; the sign-off figures of R9 and R12 are in the run record
 Sign-off of every level.

@@ -1,5 +1,5 @@
-B0 layout ECOs on the routed partitions (draft)
-===============================================
+B0 layout ECOs on the routed partitions
+=======================================
 
 B0 is built as a flow variant ``b0`` on A0's routed partitions (R13's
 databases), with A0's RTL, netlists and scripts untouched.

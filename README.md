@@ -7,108 +7,137 @@ forms least-squares estimates from the EHT-LTF, smooths them over 1, 3, 5 or
 slope that a pilot tracker measures. It runs on one clock, `clk_bb` at
 1.12 GHz (892.8 ps), in ASAP7, as four segment partitions (`ce_segment`, four
 256x128 SRAMs each), one tracker partition (`ce_tracker`) and a thin top
-(`wismar_ce`).
+(`wismar_ce`). It comes in two steppings: A0, and B0, which adds edge
+smoothing in the segments and a pilot-loss flag in the tracker as ECOs on
+A0's routed layouts.
 
-![Routed top, run R12](runs/wismar_ce_routed.png)
+**The design is not signed off.** The clean build R13 gives `SIGNOFF PASS` for
+the tracker; the segment and the top miss the die-area goal by 0.10% and
+0.13% (see Status). Release 1.0 has not been made.
+
+![Routed top, run R13](runs/wismar_ce_routed.png)
 
 ## Targets and results
 
-The figures come from runs R9 (partitions) and R12 (top): the RTL of commit
-f7836b5, at which the RTL is frozen, laid out by the flow of commit dbb8b0e
-and, for the top, 82b4bcd with the ECO stage of 33934a0, and judged by the
-sign-off command and the project's own scripts on that layout. A clean clone
-of commit 35ece94 rebuilds every one of these layouts identically (the GDS
-apart from the dates in its headers). Setup and hold are the sign-off
-command's, with extracted parasitics at the slow (SS), typical and
-fast (FF) corners in both modes. The runs are described in `runs/`.
+A0's figures come from run R13: one `make signoff` from a fresh clone of
+commit c450f48 (RTL of commit 86cee2b), which rebuilt every level to GDS,
+ran the sign-off command on each and every project script (run record Clean
+sign-off of A0). Setup and hold are the sign-off command's, with extracted
+parasitics at the slow (SS), typical and fast (FF) corners in both modes.
+B0's figures come from the layout ECO of the tracker on R13's routed
+database (run B0-1, commit bf4875e) and from the B0 benches (commit
+5a56a76). The runs are described in `runs/`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | A0, measured (run) | B0, measured (run) |
 |---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.1 ps, tracker +17.8 ps, top +69.4 ps | R9 and R12, sign-off |
-| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.5 ps, top +13.0 ps | R9 and R12, sign-off |
-| Flat timing across the levels | both modes, SS and FF | setup +17.83 ps (inside the tracker); hold +8.17 ps at FF, +18.50 ps at SS; pass | R9 and R12, `make flat-timing` (OpenSTA) |
-| Clock insertion delay and skew at SS | port registers within 44.6 ps of the mean arrival | segment 319 / 20.0 ps, tracker 276 / 19.0 ps, top 638 / 23.8 ps | R9 and R12, sign-off and `make clock-report-LEVEL` |
-| SRAM clock advance | set from FF hold | 68 to 103 ps at SS, 16 to 59 ps at FF; 325 hold buffers before the 552 SRAM inputs | R9 |
-| Tone bus input delay | 330 ps | in the constraints, met | R9, sign-off |
-| Matrix bus output delay | 400 ps | in the constraints, met | R9, sign-off |
-| SLVT share | at most 32% | 23.0% (segment), 19.3% (tracker), 3.5% (top), final netlists | R9 and R12, `make layout-checks-LEVEL` |
-| Utilization at the floorplan | segment 46%, tracker 58% | 46.0%, 58.0% (placed 49.6%, 64.4%) | R9, `make check-LEVEL` |
-| Channels between partitions | at most 12 um | 6.75, 7.18, 6.70, 7.18 um | R9, `make check-wismar_ce` |
-| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | R9 |
-| Static IR drop | 3% per rail, 1.5% per level | segment 0.35%, tracker 0.08%, top 0.58% (0.92% with the segment) | R9 and R12, sign-off and `make ir-share` |
-| Scan shift through every chain | 12 chains | all pass on the final netlists (5,415, 1,552 and 884 flops a chain) | R9 and R12, `make scan-shift-wismar_ce` |
-| Pilot loop | at most 74 cycles | 56 cycles | `make pilot-loop` |
-| Last LTF tone to first row | at most 24 cycles | 20 cycles in the test configuration, 21 over the whole band | testbench |
-| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) | testbench |
-| Power-up outputs | no unknown control output after reset | none (`make reset-check`) | simulator |
-| Coverage, lines / branches | at least 90% | segment 98.2 / 97.5%, tracker 99.3 / 99.2%, top 98.7 / 98.2% | R9 and R12, sign-off |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment and tracker 27 / 16, top 29 / 19 | R9 and R12, sign-off |
-| Cells, segment | 25,000 estimated | 66,200 synthesized, 77,881 placed | R9 |
-| Cells, tracker | 19,000 estimated | 21,681 synthesized, 25,090 placed | R9 |
-| Cells, top's own | 10,000 estimated | 4,054 synthesized, 10,976 placed (with 4,402 hold buffers, 600 hold patches and 175 ECO hold buffers) | R12 |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +27.8 ps, tracker +11.0 ps, top +68.6 ps (R13) | tracker +9.4 ps (B0-1); segment and top not laid out |
+| Hold at FF | 8 ps uncertainty | segment +8.1 ps, tracker +7.5 ps, top +5.6 ps (R13) | tracker +2.2 ps (B0-1) |
+| Flat timing across the levels | both modes, SS and FF | setup +19.03 ps (tracker), hold +5.63 ps (FF), +10.00 ps (SS); pass (R13, `make flat-timing`) | not run |
+| Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,133 (miss), 5,775, 173,225 (miss) um2 (R13) | frozen outlines (B0-1) |
+| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 284 ps, tracker 248 ps, top 528 ps; largest port register offset 22.4 ps (R13) | tree frozen |
+| Top's hold cells | under a quarter of R12's 5,177 | 1,136: 1,033 repair, 92 patch, 11 ECO (R13) | not laid out |
+| SRAM input hold buffers | under 100 a segment | 70 (R13; 325 in R9) | unchanged |
+| Tone bus input delay | 330 ps | in the constraints, met (R13) | as A0 |
+| Matrix bus output delay | 400 ps | in the constraints, met (R13) | as A0 |
+| SLVT share | at most 32% | 22.4% (segment), 17.8% (tracker), 4.8% (top) (R13) | not checked |
+| Utilization at the floorplan | segment 46%, tracker 58% | 46.0%, 58.0% (R13, `make check-LEVEL`) | frozen |
+| Channels between partitions | at most 12 um | 6.75 to 7.06 um (R13) | frozen |
+| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off (R13) | as A0 (B0-1) |
+| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.32%, segment 0.45 / 0.43%, tracker 0.09 / 0.08% (VDD / VSS); top and segment 1.71 / 1.75% (R13, `make ir-share`) | not run |
+| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) (R13) | tracker's two chains pass (B0-1) |
+| Pilot loop | at most 74 cycles | 56 cycles (R13) | not run |
+| Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band (R13) | 20 and 21 (B0 benches) |
+| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) (R13) | 4,095 (B0 benches) |
+| Power-up outputs | no unknown control output after reset | none (R13, `make reset-check`) | not run |
+| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% (R13) | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 (R13) | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
+| Equivalence of the final netlist | proved | every level (R13, sign-off) | tracker proved against B0's RTL (B0-1) |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 114 added, 0 moved; segment's patch 2,634 cells, over the limit |
 
-Cells per unit at the first synthesis with LANES = 1 (run S3, RTL before the
-freeze; the whole tables are in the run record First synthesis and the choice
-of LANES):
+### Cells: estimates against measured
 
-| Level | Units |
-|---|---|
-| ce_segment, 66,569 | product array 19,859, sweep 18,280, output pass 8,844, pilot correlator 4,573, difference energy 3,239, joining logic 2,728, registers 2,683, bank scheduler 2,643, accumulator 2,113, length select 1,424, tone input 139, sequencer 44 |
-| ce_tracker, 21,681 | pilot fit 5,308, vectoring CORDIC 5,099, fit solver 5,085, rotation CORDIC 4,751, loop filter 546, joining logic 369, queue 273, registers 248 |
-| wismar_ce, 4,049 | output buffers 2,044, joining logic 945, pilot and phasor stages 420, input stages 247, config decoder 236, sequencer 133, registers, reply merge and reset 24 |
+| Level | Requirements' estimate | Synthesized (R13) | Placed (R13) |
+|---|---|---|---|
+| ce_segment, each of four | 25,000 | 66,458 | 76,386 |
+| ce_tracker | 19,000 | 21,681 | 25,056 |
+| wismar_ce, own cells | 10,000 | 4,054 | 7,193 (with 1,136 hold cells) |
+| Whole design | 129,000 | 291,567 | 337,793 |
 
+The design is about 290,000 synthesized cells where the requirements
+estimated 129,000. The segment's estimate left out the about 40 multipliers
+that its numerics need (about 35,000 cells a segment), and LANES = 1, the
+value nearest the estimate, was built (run record First synthesis and the
+choice of LANES; the plan's section Sizes and margins). Nothing was padded or
+cut to reach a size.
 
 ## Status
 
+Figures above are from R13 (commit c450f48) and the B0 runs named. This
+commit adds records, the B0 work and the changes listed under Open.
+
 Closed:
 
-* Every level is routed to GDS with no router marker and signed off: a whole
-  `signoff run` of each gives `SIGNOFF PASS` (the partitions on R9, the top
-  on R12), with a row for each in `runs/signoff.csv` (run record Sign-off of
-  every level).
-* Flat timing across the levels (`make flat-timing`, OpenSTA on every level's
-  final netlist and extraction, both modes, SS and FF) passes. The top's
-  input paths, which missed hold flat by up to 13.1 ps on R11, got hold
-  buffers in an ECO on the routed layout (run record ECO on the top's routed
-  layout).
-* The ECO stage on a routed database: `flow/eco/eco.tcl` with a level's edits
-  in `flow/eco/LEVEL.tcl`, run by make after the base layout, in a flow
-  variant of its own.
-* The RTL is frozen at commit f7836b5 (see the plan's section RTL freeze).
-* The specification (`doc/plan.rst`, `doc/interface.rst`), the integration
-  notes and the design review table (`doc/design_review.rst`, R1 to R25,
-  every item fixed or answered), and the bit-exact reference model (`model/`).
-* The self-checking testbench: 12 runs a level on the model's cases, every
-  beat checked bit for bit, with cases for every spacing rule and the whole
-  band. Coverage and mutants pass at every level and run in CI.
-* The project's checks on the layout, each seen to fail on a bad input in
-  `tests/cases/`: flat timing, scan shift through all 12 chains of the final
-  netlists, the clock report, the IR share, the SLVT share, the floorplan and
-  channel check, the pilot loop and the four-state reset check. All pass on
-  R9 and R12.
+* `make signoff` runs as one command from a clean clone (R13, 2 hours 41
+  minutes): the partitions' sign-off runs side by side while the top is laid
+  out, then the top's, then every project script. The tracker is signed off
+  (`SIGNOFF PASS`); every project script passes (reset check, pilot loop,
+  SLVT and floorplan checks, scan shift through 12 chains, clock report, flat
+  timing, IR share).
+* The top's clock tree is designed from the floorplan
+  (`flow/wismar_ce/clock_trunk.tcl`): a trunk along the south strip with one
+  tap per partition, the top's registers balanced below each tap against the
+  partition's insertion, and the tone bus registers clocked ahead. The top's
+  hold cells fell from 5,177 (R12) to 1,136 (run record The top's clock
+  distribution).
+* The segment's banks each have a clock buffer at their pin: 70 hold buffers
+  in front of the bank inputs, against 325 (run record SRAM clock buffers at
+  the banks).
+* IR drop is fed where the chip and the top connect (`signoff/LEVEL.feeds.toml`,
+  `make feed-points`), and every level stays within its 1.5% (run record IR
+  drop fed where the levels connect).
+* The equivalence job runs with the reference's unknowns free: the segment's
+  open value came from exclusive `if`/`else if` chains, rewritten after the
+  freeze with the equivalence report as the reason (plan, section RTL freeze).
+* Surviving mutants got better tests (run record Mutant survivors).
+* CI's function checks of the three levels run side by side.
+* Every row of the runs table gives its figures; the top's congestion map is
+  in the run record Congestion of the top's first global routes.
+* B0: the specification of both ECOs (plan and interface document, section
+  B0 stepping), the reference model's revision setting, 19 B0 cases, the RTL
+  and testbench patches in `eco/b0/` (`make b0-sources`), and benches that
+  pass coverage and mutants at every level on B0's RTL (run records B0 RTL
+  and function checks, B0 testbench runs).
+* B0's layout ECO of the tracker on R13's routed database, proved equivalent
+  to B0's RTL (`make eco-b0-ce_tracker`, run record B0 layout ECOs on the routed partitions).
+* The hand-off target (`make handoff`) builds a revision's GDS, LEF, Liberty,
+  netlists, SPEF and numeric constraints into `build/handoff/REVISION`; A0's
+  was built from R13 (run record Hand-off of A0). The integration notes
+  give what the chip top needs.
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-* `make signoff` has not been run whole as one command. Its parts have: a
-  clean clone of commit 35ece94 rebuilt every level's DEF, views and GDS
-  identical to the signed-off ones, the three whole sign-off runs were made
-  on those layouts (the partitions' on R9, which the clean build reproduces),
-  and each of the project's checks ran on them.
-* The segment's reference leaves one constant unknown, which the project's
-  equivalence check treats as don't-care. Sign-off's own equivalence and RTL
-  checks pass.
-* The locked size limits give twice the requirements' cell estimates; the
-  plan's sizes follow synthesis, and nothing was padded or cut.
-* Hold buffers: 325 in front of each segment's 552 SRAM inputs, which a
-  buffer placed at the banks should mostly remove, and 4,402 plus 600 patch
-  and 175 ECO buffers at the top, whose tree clocks its own registers 19 ps
-  (SS) and 10 ps (FF) after the mean of all registers.
-* The ECO's hold margins are constants taken from R11's measured offsets; the
-  stage does not measure the offset itself.
-* The top's IR drop is fed over its M7 supply pins, which stand in for the
-  chip's M8 straps at 50 um that the integration notes assume. The drop along
-  the M7 straps between those crossings is not included.
-* The ECOs of A0 and B0 and the hand-off package are not started.
+* The segment's die is 34,133 um2 against the goal of 34,100, and the top's
+  173,225 against 173,000. The RTL change after the freeze added 29 um2 of
+  cells, and the floorplan sizes the segment's core at 46% utilization; the
+  top's outline follows. The floorplan must be held to the outline goal and
+  every level laid out and signed off again.
+* The top's levels check failed in R13 because its run started beside the
+  partitions' runs. `make signoff` now starts it after them (commit c086898);
+  the top's power, IR drop and levels checks were rerun on R13 and read the
+  partitions' runs.
+* The ECO stage's hold guard is a constant; it does not measure the offset
+  of the top's registers against the mean of all registers (R13: 9 ps SS and
+  11 ps FF ahead, which favours the inputs in flat timing).
+* Seven mutant survivors change a partition's own ports but no value at the
+  block's pins; a bench of a partition alone would see them.
+* B0: the segment's layout ECO (its automatic patch is 2,634 cells against
+  the 400-cell limit), the top with B0's partitions, the sign-off
+  configurations `signoff/LEVEL-b0.toml` with their `[frozen]` tables, flat
+  timing and the project scripts on B0, and B0's hand-off.
+* Release 1.0: not made, since neither stepping is signed off at every level.
+
+The team's tools are named, with their versions and the steps they run, in
+`tools/README.rst`.
 
 ## Build and test
 
@@ -126,9 +155,13 @@ names with their versions and steps. Results go to `build/`.
 | `make synth` | synthesis of every level |
 | `make gds-LEVEL` | placement, clock tree, routing, the level's ECO if it has one (`flow/eco/`) and GDS of one level |
 | `make views-PARTITION` | the abstract and the slow, typical and fast Liberty views of a routed partition |
-| `make signoff` | every level to GDS, then the sign-off command on each and the project's checks |
+| `make signoff` | every level to GDS, then the sign-off command on each (partitions side by side, then the top) and the project's checks; needs `/usr/bin/time` |
+| `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
+| `make handoff [REVISION=A0]` | a revision's hand-off views into `build/handoff/REVISION` |
+| `make b0-sources`, `make eco-b0-PARTITION`, `make equiv-b0-PARTITION`, `make scan-shift-b0-PARTITION` | B0's patched sources, a partition's B0 layout ECO, its equivalence with B0's RTL and its scan shift |
 | `make scan-shift-LEVEL`, `make flat-timing`, `make clock-report-LEVEL`, `make ir-share`, `make layout-checks-LEVEL` | the project's checks on the layout |
 | `make pilot-loop`, `make reset-check` | the pilot loop latency and the four-state reset check |
 | `make equiv-LEVEL`, `make equiv-placed-LEVEL` | the equivalence checker on a netlist |
+| `python3 model/make_cases.py`, `python3 model/make_cases_b0.py` | A0's and B0's test cases from the reference model |
 
 Only `SIGNOFF PASS` from `signoff run signoff/LEVEL.toml` signs a level off.
