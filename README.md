@@ -99,7 +99,9 @@ Closed:
   open value came from exclusive `if`/`else if` chains, rewritten after the
   freeze with the equivalence report as the reason (plan, section RTL freeze).
 * Surviving mutants got better tests (run record Mutant survivors).
-* CI's function checks of the three levels run side by side.
+* CI's function checks of the three levels run side by side: `make ci` took
+  19 minutes in a clean clone of commit 6478841 with an empty `HOME`,
+  against 32 before, and CI also builds B0's patched sources.
 * Every row of the runs table gives its figures; the top's congestion map is
   in the run record Congestion of the top's first global routes.
 * B0: the specification of both ECOs (plan and interface document, section
