@@ -6,6 +6,8 @@ import re
 import sys
 import tomllib
 
+import count_cells
+
 ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270",
                "FW": "MXR90", "FE": "MYR90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
@@ -58,6 +60,7 @@ TARGETS = {
 }
 ROW_HEIGHT = 0.27
 UTILIZATION_GROWTH = 20.0
+FIXED_OUTLINE_TOLERANCE = 0.5
 SCAN_ENABLE_FANOUT = 100
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
 KEEPOUT_FILL = 0.1
@@ -223,7 +226,7 @@ def side_of(die, point):
     return min(distances, key=distances.get)
 
 
-def check_outline(report, layout, target, variables, sizes, core):
+def check_outline(report, layout, target, variables, sizes, core, netlist):
     x0, y0, x1, y1 = layout.die
     width, height = x1 - x0, y1 - y0
     aspect = height / width
@@ -233,10 +236,29 @@ def check_outline(report, layout, target, variables, sizes, core):
 
     if target["utilization"] is None:
         return
-    setting = float(variables.get("CORE_UTILIZATION", "nan"))
-    report.check("utilization setting", setting == target["utilization"],
-                 f"CORE_UTILIZATION {setting} (target {target['utilization']})")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if "DIE_AREA" in variables or "CORE_AREA" in variables:
+        # A fixed outline: the synthesized netlist's cells and macros must fill the target share
+        # of the core, within FIXED_OUTLINE_TOLERANCE points.
+        report.check("utilization setting", "CORE_UTILIZATION" not in variables
+                     and "DIE_AREA" in variables and "CORE_AREA" in variables,
+                     "fixed outline: DIE_AREA and CORE_AREA set, CORE_UTILIZATION not set")
+        if netlist is None:
+            raise ValueError("a fixed outline needs the synthesized netlist")
+        area = 0.0
+        for master, _ in count_cells.module_cells(netlist, variables["DESIGN_NAME"])[variables["DESIGN_NAME"]]:
+            if master not in sizes:
+                raise ValueError(f"no LEF size for {master} of {netlist}")
+            area += sizes[master][0] * sizes[master][1]
+        share = 100.0 * area / core_area
+        report.check("utilization at the floorplan",
+                     abs(share - target["utilization"]) <= FIXED_OUTLINE_TOLERANCE,
+                     f"synthesized cells and macros {area:.0f} um2, {share:.2f}% of the core"
+                     f" ({core_area:.0f} um2; target {target['utilization']} +/- {FIXED_OUTLINE_TOLERANCE})")
+    else:
+        setting = float(variables.get("CORE_UTILIZATION", "nan"))
+        report.check("utilization setting", setting == target["utilization"],
+                     f"CORE_UTILIZATION {setting} (target {target['utilization']})")
     used = 0.0
     for master, *_ in layout.components.values():
         if master not in sizes:
@@ -506,6 +528,8 @@ def main():
     parser.add_argument("--limits", help="the level's limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--lef", action="append", default=[],
                         help="block abstracts (default for the top: the partitions' placed abstracts)")
+    parser.add_argument("--netlist", help="the synthesized netlist, read where the outline is fixed"
+                        " (default build/synth/LEVEL/synth.v)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                             "platforms", "asap7"))
     args = parser.parse_args()
@@ -513,6 +537,8 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     if args.def_file is None:
         args.def_file = os.path.join(root, "build", "pnr", args.level, "placed.def")
+    if args.netlist is None:
+        args.netlist = os.path.join(root, "build", "synth", args.level, "synth.v")
     if args.level == "wismar_ce" and not args.lef:
         args.lef = [partition_lef(root, name) for name in ("ce_segment", "ce_tracker")]
     config = args.config or os.path.join(root, "flow", args.level, "config.mk")
@@ -538,7 +564,7 @@ def main():
     report = Report()
     report.check("placed", not unplaced and layout.components,
                  f"{len(layout.components)} components, {len(unplaced)} unplaced")
-    check_outline(report, layout, target, variables, sizes, core)
+    check_outline(report, layout, target, variables, sizes, core, args.netlist)
     if target["banks"] or args.level == "ce_tracker":
         check_banks(report, layout, target, sizes, classes, core, variables)
     if "row" in target:
@@ -554,7 +580,7 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
+    except (OSError, ValueError, KeyError, IndexError, StopIteration, count_cells.NetlistError) as error:
         print(f"check_floorplan: cannot run: {error!r}")
         print("0 passed, 1 failed")
         sys.exit(1)

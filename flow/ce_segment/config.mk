@@ -29,8 +29,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* \
   DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 # FLOORPLAN
-export CORE_UTILIZATION = 46
-export CORE_ASPECT_RATIO = 2
+# The outline is fixed at 131.06 x 259.95 um (34,068 um2; the limit is 34,100), with a margin of
+# 1.08 um to the core. It is the outline that 46% utilization at an aspect ratio of 2 gave the
+# netlist of run R9, on which the top's row, channels and feed points were set. Sizing the core
+# by CORE_UTILIZATION instead would let every netlist change move the partition's outline, and
+# the top's with it: the RTL change after the freeze added 29 um2 of cells and took the die to
+# 34,133 um2 (run R13). The floorplan check holds the synthesized netlist's cells and banks to
+# 46% of this core, within half a point.
+export DIE_AREA = 0 0 131.06 259.95
+export CORE_AREA = 1.08 1.08 129.98 258.87
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan_dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/ce_segment/pins.tcl
