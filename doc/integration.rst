@@ -5,7 +5,7 @@ Wismar-CE is delivered as one hard macro, ``wismar_ce``, built from four
 copies of the segment partition ``ce_segment`` and one ``ce_tracker``.
 The chip top sees only ``wismar_ce``.
 These notes give what the chip top must provide and what it receives.
-The macro measures 588.6 x 294.3 um, with its long side to the south.
+The macro measures 588.06 x 294.03 um, with its long side to the south.
 
 Clock and reset
 ---------------

@@ -935,27 +935,29 @@ Floorplan
 
 The die is a 2:1 rectangle, long side south. The first plan gave about
 484 x 242 um from the first cell estimates. The outlines below are set from
-synthesis (run S3) and were placed in run P2.
+synthesis (run S3), and the figures are those of the layouts since run R14.
 
 * Segment. A fakeram_256x128 macro is 16.72 x 84 um (1,404 um2), so four take
-  5,618 um2. Synthesis gives 66,569 cells of about 10,000 um2 at
-  ``LANES`` = 1. At 46% utilization of standard cells and macros the core is
-  about 34,000 um2, and the outline is 132.63 x 263.11 um at an aspect ratio
-  of two.
-* Tracker. Synthesis gives 21,681 cells. It takes the segment's height, so
-  that the row has one height, and its width from 58% utilization:
-  21.98 x 263.11 um.
+  5,618 um2. The first synthesis gave 66,569 cells of about 10,000 um2 at
+  ``LANES`` = 1. At 46% utilization of standard cells and macros, and an aspect
+  ratio of two, the die came to 131.06 x 259.95 um (34,068 um2, run R9) with a
+  1.08 um margin to the core. That outline is now fixed in the flow, because
+  the top's row, channels and feed points are set on it. The RTL change after
+  the freeze fills 46.13% of its core.
+* Tracker. It takes the segment's height, so that the row has one height, and
+  its width from 58% utilization: 22.25 x 259.95 um.
 * Row. The four segments stand from west to east, each above its own 115 bus
   pins, with the tracker between segment 1 and segment 2 over the full
-  height. With channels of 6.9 to 7.3 um (at most 12 um) the die is
-  594.54 x 297.27 um.
+  height. The die is twice as wide as it is high, and its height is the row's
+  plus the two strips, so it measures 588.06 x 294.03 um (172,907 um2). The
+  channels are then 6.70 to 7.18 um (at most 12 um).
 * Strips. A south strip of about 22 um holds the top's input flops and output
   buffers right above the pins, and the config decoder, sequencer and reset
   synchronizer beside lane 0. A north strip of about 12 um carries the wires
   between the segments and the tracker, because the top cannot route across a
   segment below M7, and M7 runs vertically.
 * Inside a segment the banks stand in two columns of two (168 um of the
-  263 um height, against the north edge), banks 0 and 1 at the west edge mirrored so their pins face
+  260 um height, against the north edge), banks 0 and 1 at the west edge mirrored so their pins face
   east, banks 2 and 3 at the east edge facing west. The accumulator, window
   and correlator fill the central column between the pin edges. Input
   registers, rotation lanes and output stage sit south of the macros next to
