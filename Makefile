@@ -503,3 +503,33 @@ scan-shift-b0-wismar_ce: build/pnr/wismar_ce/final.v $(addprefix scan-shift-b0-,
 		$(foreach partition,$(PARTITIONS),--block $(partition)=$(SCAN_DIR)/b0/$(partition)/chains.txt)
 	tools/scan_shift.sh wismar_ce $< $(SCAN_DIR)/b0/wismar_ce/chains.txt $(SCAN_DIR)/b0/wismar_ce \
 		$(foreach partition,$(PARTITIONS),build/pnr/$(partition)/b0/final.v)
+
+# B0 SIGN-OFF
+# The [frozen] table of a partition's B0 configuration lists the new flops and the removed cells
+# of its patch. make frozen-lists writes it into signoff/, where it stays committed so that the
+# configuration reads without a build, and frozen-lists-check holds the committed table to the
+# one that the build gives.
+FROZEN_OUT ?= signoff
+.PHONY: frozen-lists frozen-lists-check $(addprefix frozen-list-,$(PARTITIONS)) \
+	$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS)))
+
+$(addprefix frozen-list-,$(PARTITIONS)): frozen-list-%: build/pnr/%/b0/final.def
+	mkdir -p $(FROZEN_OUT)
+	$(PYTHON) scripts/frozen_except.py $* --patch build/pnr/$*/b0/eco.patch \
+		--report build/pnr/$*/reports/asap7/$*/$(B0_VARIANT)/6_0_patch.txt \
+		--start build/pnr/$*/final.def -o $(FROZEN_OUT)/$*-b0.frozen.toml
+
+frozen-lists: $(addprefix frozen-list-,$(PARTITIONS))
+
+frozen-lists-check:
+	$(MAKE) FROZEN_OUT=$(SIGNOFF_DIR)/frozen frozen-lists
+	for partition in $(PARTITIONS); do \
+		cmp signoff/$$partition-b0.frozen.toml $(SIGNOFF_DIR)/frozen/$$partition-b0.frozen.toml || \
+			{ echo "the frozen table of $$partition-b0 differs from the build: run make frozen-lists"; exit 1; }; \
+	done
+
+# One partition's whole B0 sign-off, on the B0 layout that is built.
+$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS))): signoff-%-b0: build/pnr/%/b0/final.gds
+	mkdir -p $(SIGNOFF_DIR)
+	$(call measure,$*-b0) signoff run signoff/$*-b0.toml -j $(SIGNOFF_JOBS_$*) --record \
+		--out $(SIGNOFF_DIR)/$*-b0

@@ -6,6 +6,17 @@ set db [ord::get_db]
 set ::eco_removed_cells {}
 set ::eco_rewired_pins 0
 
+# BASE CELLS LOCKED
+# The repair and the hold cells below legalize what they insert, which moved a base cell of the
+# tracker by one site. The base's cells stay locked until the ECO's detailed placement.
+set base_locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend base_locked [$inst getName]
+  }
+}
+
 proc patch_changed { net } {
   lappend ::eco_changed_nets [$net getName]
 }
@@ -510,3 +521,10 @@ foreach name $::eco_removed_cells {
 close $report
 utl::info FLW 970 "Patch: [llength $::eco_new_cells] cells added,\
   [llength $::eco_removed_cells] removed, $::eco_rewired_pins pins rewired."
+
+foreach name $base_locked {
+  set inst [$block findInst $name]
+  if { $inst != "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
+}
