@@ -533,3 +533,53 @@ $(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS))): signoff-%-b0: build/pnr/%/
 	mkdir -p $(SIGNOFF_DIR)
 	$(call measure,$*-b0) signoff run signoff/$*-b0.toml -j $(SIGNOFF_JOBS_$*) --record \
 		--out $(SIGNOFF_DIR)/$*-b0
+
+# B0 TOP
+# The top's RTL is A0's, and so is its layout. Its B0 variant starts from A0's final database,
+# reads B0's partition views and GDS, and runs the top's ECO stage again, which adds hold cells
+# only where B0's views need them. The partitions' B0 views are written as A0's are, one corner
+# a session.
+B0_TOP_RESULTS := build/pnr/wismar_ce/results/asap7/wismar_ce/$(B0_VARIANT)
+A0_TOP_RESULTS := build/pnr/wismar_ce/results/asap7/wismar_ce/$(ECO_VARIANT)
+B0_VIEWS := $(addprefix build/pnr/,$(addsuffix /b0/views/done,$(PARTITIONS)))
+b0_top_args = DESIGN_CONFIG=$(CURDIR)/flow/wismar_ce/config.mk WORK_HOME=$(CURDIR)/build/pnr/wismar_ce \
+	FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) PARTITION_REVISION=$(B0_VARIANT)/
+
+.PHONY: eco-b0-wismar_ce
+$(B0_VIEWS): build/pnr/%/b0/views/done: build/pnr/%/b0/final.def
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+			FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) ABSTRACT_SOURCE=6_abstract CORNERS=$$corner \
+			do-generate_abstract || exit 1; \
+		cp $(B0_RESULTS)/$*_$$corner.lib $(@D)/ || exit 1; \
+	done
+	cp $(B0_RESULTS)/$*.lef $(@D)/
+	touch $@
+
+build/pnr/wismar_ce/b0/final.def: build/pnr/wismar_ce/final.def $(B0_VIEWS) flow/eco/eco.tcl \
+		flow/eco/wismar_ce.tcl
+	rm -rf $(foreach folder,results logs reports objects,build/pnr/wismar_ce/$(folder)/asap7/wismar_ce/$(B0_VARIANT))
+	rm -f $(@D)/final.gds $(@D)/final.v
+	mkdir -p $(B0_TOP_RESULTS) $(@D)
+	cp $(A0_TOP_RESULTS)/6_1_fill.odb $(B0_TOP_RESULTS)/6_1_base.odb
+	cp $(A0_TOP_RESULTS)/6_1_fill.sdc $(B0_TOP_RESULTS)/6_1_base.sdc
+	cp $(A0_TOP_RESULTS)/6_final.spef $(B0_TOP_RESULTS)/6_1_base.spef
+	$(layout_flow) $(b0_top_args) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(B0_TOP_RESULTS)/6_1_fill.odb
+	cp $(B0_TOP_RESULTS)/6_1_base.sdc $(B0_TOP_RESULTS)/6_1_fill.sdc
+	cp $(B0_TOP_RESULTS)/6_1_base.sdc $(B0_TOP_RESULTS)/6_final.sdc
+	$(layout_flow) $(b0_top_args) do-6_report
+	cp $(B0_TOP_RESULTS)/6_final.def $@
+
+build/pnr/wismar_ce/b0/final.gds: build/pnr/wismar_ce/b0/final.def \
+		$(foreach partition,$(PARTITIONS),build/pnr/$(partition)/b0/final.gds)
+	$(route_flow) $(b0_top_args) do-gds
+	cp $(B0_TOP_RESULTS)/6_final.gds $@
+
+build/pnr/wismar_ce/b0/final.v: build/pnr/wismar_ce/b0/final.def
+	cp $(B0_TOP_RESULTS)/6_final.v $@
+
+eco-b0-wismar_ce: build/pnr/wismar_ce/b0/final.def build/pnr/wismar_ce/b0/final.gds \
+	build/pnr/wismar_ce/b0/final.v

@@ -1,6 +1,8 @@
 export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
-PARTITION_VIEWS = $(PROJECT_DIR)/build/pnr/$(1)/views
+# A revision laid out on other partition layouts names their folder, such as b0/.
+PARTITION_REVISION ?=
+PARTITION_VIEWS = $(PROJECT_DIR)/build/pnr/$(1)/$(PARTITION_REVISION)views
 
 # DESIGN
 export DESIGN_NAME = wismar_ce
@@ -15,8 +17,8 @@ export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,ce_segment)/ce_segment.lef \
   $(call PARTITION_VIEWS,ce_tracker)/ce_tracker.lef
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pnr/ce_segment/final.gds \
-  $(PROJECT_DIR)/build/pnr/ce_tracker/final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/pnr/ce_segment/$(PARTITION_REVISION)final.gds \
+  $(PROJECT_DIR)/build/pnr/ce_tracker/$(PARTITION_REVISION)final.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
   $(call PARTITION_VIEWS,ce_segment)/ce_segment_slow.lib \
