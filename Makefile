@@ -583,3 +583,10 @@ build/pnr/wismar_ce/b0/final.v: build/pnr/wismar_ce/b0/final.def
 
 eco-b0-wismar_ce: build/pnr/wismar_ce/b0/final.def build/pnr/wismar_ce/b0/final.gds \
 	build/pnr/wismar_ce/b0/final.v
+
+# The top's B0 run reads the partitions' B0 runs, and A0's final netlist as its frozen start.
+.PHONY: signoff-wismar_ce-b0
+signoff-wismar_ce-b0: build/pnr/wismar_ce/b0/final.gds build/pnr/wismar_ce/final.v
+	mkdir -p $(SIGNOFF_DIR)
+	$(call measure,wismar_ce-b0) signoff run signoff/wismar_ce-b0.toml -j $(SIGNOFF_JOBS_wismar_ce) \
+		--record --out $(SIGNOFF_DIR)/wismar_ce-b0

@@ -51,6 +51,9 @@ with odb calls, finding every cell and net by name:
 Pilot-loss flag on the tracker
 ------------------------------
 
+The figures below are from the B0 variant on R14's routed tracker, built in
+the work tree from commit 7d5c67a (the same A0 sources as R14).
+
 .. list-table::
    :header-rows: 1
 
@@ -61,47 +64,71 @@ Pilot-loss flag on the tracker
    * - Patch
      - 85 cells and 13 flops, 12 register pins rewired
    * - Added by the stage
-     - 114 (the patch, 13 buffers of the repair, 3 hold cells)
+     - 116 (the patch, the repair's buffers and hold cells)
    * - Removed
-     - 40, A0's read multiplexer for bits 11:0
+     - 38, A0's read multiplexer for bits 11:0
    * - Resized, moved
-     - 0 of A0's cells (the repair resized 45 of the new ones)
+     - 0 of A0's cells
    * - Nets rerouted
-     - 294 by the stage, 389 counted by sign-off
+     - 295 by the stage
    * - New clock sinks
-     - 13 on 10 existing leaves of ``clk_bb``
+     - 13 on existing leaves of ``clk_bb``
 
-The 13 flops are on ungated ``clk_bb`` leaves and in both chains, which now
-hold 1,553 and 1,564 flops (3,117 in all).
-Detailed routing ended with no violation, and the stage took about a minute.
+On R13 the same stage first moved one of A0's cells by a site, which failed
+the ``frozen`` check (placement). The repair and the hold cells legalize what
+they insert, and A0's cells were then not yet locked. ``flow/eco/apply_patch.tcl``
+now locks them from the start of the patch until the ECO's detailed placement.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - A0 (R13)
+     - A0 (R14)
      - B0
      - By
    * - Setup at SS
-     - +9.0 ps
-     - +3.9 ps
+     - +4.2 ps
+     - +4.8 ps
      - the flow's final report
-   * - Hold at FF / SS
-     - +5.0 / +19.8 ps
-     - +1.9 / +10.2 ps
+   * - Hold at FF
+     - +9.2 ps
+     - +6.0 ps
      - the flow's final report
    * - Setup at SS
-     - +17.8 ps
-     - +9.4 ps
+     - +12.7 ps
+     - +12.7 ps
      - sign-off, slack check
    * - Hold at FF
-     - +8.5 ps
-     - +2.2 ps
+     - +8.6 ps
+     - +6.3 ps
      - sign-off, slack check
+   * - Power
+     - 0.703 mW
+     - 0.749 mW
+     - sign-off
    * - Cell area
-     - 3,606 um2
-     - 3,617 um2
+     - 3,615 um2
+     - 3,627 um2
      - the flow's final report
+
+The whole sign-off run of ``signoff/ce_tracker-b0.toml`` (``make
+signoff-ce_tracker-b0``, 4 jobs, 31 minutes) passed 27 checks, with
+``eco_cells`` (cells added plus moved) at 116 against the goal of 400 and
+``frozen`` passing with its 51 listed exceptions.
+It failed one, ``equiv``::
+
+    ERROR equiv        4 of 5 items passed, 466 s
+            error registers: 2 of 3117 registers' next states are undecided:
+              u_pilot_fit.u_residual_multiplier.low_product[16],
+              u_pilot_fit.u_residual_multiplier.low_product[17]
+
+B0's synthesis maps the residual multiplier with other cells than A0's
+synthesis (3,922 lines of the netlist name it, against 3,777), while the ECO
+keeps A0's cells, so sign-off compares two different multiplier structures
+and leaves two product bits undecided. The equivalence checker proves the
+whole final netlist equal to B0's RTL (``make equiv-b0-ce_tracker``, exit 0),
+and sign-off's ``rtl`` check passes. The item stands in ``signoff/pending``
+as a fault of the sign-off command.
 
 Earlier passes failed in three ways, and each failure changed the edit or the
 patch:
@@ -167,25 +194,20 @@ with "2635 cells to add, over the limit of 400".
 Sign-off configurations
 -----------------------
 
-The scratch configuration was ``build/signoff_b0_eco/ce_tracker.toml``: a copy
-of ``signoff/ce_tracker.toml`` with ``design = "designs/ce_tracker-b0.json"``,
-``synth`` set to ``build/synth_b0/ce_tracker/synth.v``, ``def`` and ``gds`` to
-``build/pnr/ce_tracker/b0/``, and this table:
+Each partition's ``signoff/LEVEL-b0.toml`` is a copy of its A0 configuration
+with B0's design, synthesis and layout, and an ECO size goal
+(``cells_added + cells_moved``, at most 400). Its ``[frozen]`` table stands in
+``signoff/LEVEL-b0.frozen.toml``, written by ``make frozen-lists`` from the
+patch (``scripts/frozen_except.py``). The table starts from A0's routed DEF,
+keeps pins, outline, clock tree and placement, and excepts the patch's new
+flops (new clock sinks) and the cells that it removed. ``make signoff`` checks
+the committed tables against the build (``make frozen-lists-check``).
 
-.. code-block:: toml
-
-   [frozen]
-   start = "build/pnr/ce_tracker/final.def"
-   keep = ["pins", "outline", "clock_tree", "placement"]
-   except = ["u_registers.loss_threshold\\[0\\]$_SDFFE_PP0P_", "...", "u_registers._197_", "..."]
-   reason = "the 13 pilot-loss flops are new sinks of existing clock leaves; the 40 removed cells are A0's read multiplexer, which the patch replaced"
-
-``frozen`` then passed with 13 allowed clock tree changes and 40 allowed
-placement changes.
-The final ``signoff/ce_tracker-b0.toml`` needs the same, with the 53 names
-listed in ``build/pnr/ce_tracker/reports/asap7/ce_tracker/b0/6_0_patch.txt``
-and ``eco.patch``, and its own targets. The names depend on the patch, so
-they must be read again whenever it changes.
+``signoff/wismar_ce-b0.toml`` takes the top's B0 variant, which starts from
+A0's final top and reads B0's partition views, GDS and sign-off reports. The
+top's RTL is A0's. On the B0 tracker views (and A0's segment views, standing
+in for B0's until the segment's ECO exists) the top's ECO stage needed no
+edit.
 
 Open
 ----

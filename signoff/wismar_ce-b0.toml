@@ -76,10 +76,11 @@ reason = "the asynchronous reset pin is released into clk_bb through the two-sta
 
 # ECO
 # B0 changes no RTL of the top. Its layout is A0's with whatever hold cells the top's ECO stage
-# adds for B0's partition views, so placement, pins, outline and clock tree must stay A0's.
+# adds for B0's partition views. The comparison starts from A0's final netlist, because with no
+# edit the B0 DEF is A0's DEF itself, and buffers are the only change that logic allows.
 [frozen]
-start = "build/pnr/wismar_ce/final.def"
-keep = ["pins", "outline", "clock_tree", "placement"]
+start = "build/pnr/wismar_ce/final.v"
+keep = ["ports", "logic", "clock_tree"]
 reason = "the top's B0 layout is A0's final layout with hold cells added for B0's partition views"
 
 [[goal]]
