@@ -22,6 +22,7 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 set ::eco_changed_nets {}
 set ::eco_new_cells {}
+set ::eco_resized_cells {}
 
 # The worst hold and setup slack at a pin, in ps, from the end-format report of one corner.
 proc eco_pin_slack { pin side corner } {
@@ -92,10 +93,11 @@ if { [llength $::eco_new_cells] == 0 } {
 }
 
 # PLACEMENT
-# The cells of the base stay where they are: only new cells move to legal sites.
+# The cells of the base stay where they are: only new and resized cells move to legal sites.
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $existing [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+  if { [dict exists $existing [$inst getName]] && [$inst getName] ni $::eco_resized_cells
+       && [$inst getPlacementStatus] == "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -141,6 +143,7 @@ utl::info FLW 991 "ECO: [llength $::eco_new_cells] cells added, [llength [lsort 
 set stream [open $::env(REPORTS_DIR)/6_0_eco.txt w]
 puts $stream "cells added: [llength $::eco_new_cells]"
 puts $stream "nets rerouted: [llength [lsort -unique $::eco_changed_nets]]"
+puts $stream "cells resized: [llength $::eco_resized_cells]"
 foreach cell $::eco_new_cells {
   puts $stream "  $cell"
 }

@@ -49,3 +49,58 @@ for { set round 0 } { $round < 4 } { incr round } {
   utl::info FLW 994 "ECO round $round: [llength $pins] hold buffers."
 }
 utl::info FLW 995 "ECO: [llength $patched] hold buffers at [llength [lsort -unique $patched]] endpoints."
+
+# SLEW GUARD
+# Sign-off judges slew on the scan enable tree in both modes, where case analysis holds it
+# constant, but this stage reports no slew on a net that case analysis holds. In R14 one such
+# net, which setup repair had given an HB1xp67, ended at 325 ps against the library's 320 ps
+# limit. With the hold lifted, each buffer or inverter that drives a pin over 90% of the limit
+# at SS is swapped for the strong cell of its kind, and its nets are routed again.
+set slew_guard 0.9
+set strong_cells {BUF BUFx4_ASAP7_75t_L HB BUFx4_ASAP7_75t_L INV INVx4_ASAP7_75t_L}
+set limit 320
+set_max_transition [expr { $slew_guard * $limit }] [current_design]
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable text {
+  report_check_types -max_slew -violators -corner slow
+}
+set_case_analysis 0 [get_ports scan_en]
+set drivers {}
+foreach line [split $text \n] {
+  if { ![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+) \(VIOLATED\)} $line -> pin slack] } {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if { $net eq "" } {
+    utl::warn FLW 999 "ECO: $pin over [expr { $slew_guard * 100 }]% of the slew limit is a port."
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] $pin
+  }
+}
+dict for { name pin } $drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set strong ""
+  dict for { kind cell } $strong_cells {
+    if { [string match "${kind}*" $master] } {
+      set strong $cell
+      break
+    }
+  }
+  if { $strong eq "" || $strong eq $master } {
+    utl::warn FLW 996 "ECO: $pin over [expr { $slew_guard * 100 }]% of the slew limit, driven by $name ($master)."
+    continue
+  }
+  replace_cell $name $strong
+  lappend ::eco_resized_cells $name
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" && [$iterm getSigType] ni {POWER GROUND} } {
+      lappend ::eco_changed_nets [[$iterm getNet] getName]
+    }
+  }
+  utl::info FLW 997 "ECO: $name from $master to $strong for $pin."
+}
+set_max_transition $limit [current_design]
+utl::info FLW 998 "ECO: [llength $::eco_resized_cells] drivers resized for slew."
