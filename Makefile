@@ -590,3 +590,49 @@ signoff-wismar_ce-b0: build/pnr/wismar_ce/b0/final.gds build/pnr/wismar_ce/final
 	mkdir -p $(SIGNOFF_DIR)
 	$(call measure,wismar_ce-b0) signoff run signoff/wismar_ce-b0.toml -j $(SIGNOFF_JOBS_wismar_ce) \
 		--record --out $(SIGNOFF_DIR)/wismar_ce-b0
+
+# B0 SCRIPTS AND FULL B0 SIGN-OFF
+# The project's checks on B0's layouts, read from the B0 sign-off runs, and B0's sign-off in the
+# same schedule as A0's: the partitions' runs side by side while the top's B0 variant is built,
+# then the top's run, then the scripts. It starts from A0's built layouts.
+.PHONY: signoff-b0 signoff-b0-scripts flat-timing-b0 ir-share-b0 $(addprefix layout-checks-b0-,$(LEVELS))
+
+flat-timing-b0:
+	TOOL_THREADS=$(TOOL_THREADS) tools/flat_timing.sh --out build/flat_timing_b0 \
+		$(SIGNOFF_DIR)/wismar_ce-b0 $(SIGNOFF_DIR)/ce_segment-b0 $(SIGNOFF_DIR)/ce_tracker-b0
+
+ir-share-b0:
+	$(PYTHON) scripts/ir_share.py $(SIGNOFF_DIR)/wismar_ce-b0/report.json \
+		$(SIGNOFF_DIR)/ce_segment-b0/report.json $(SIGNOFF_DIR)/ce_tracker-b0/report.json
+
+$(addprefix layout-checks-b0-,$(PARTITIONS)): layout-checks-b0-%: build/pnr/%/b0/final.v
+	$(PYTHON) scripts/check_slvt.py $< --top $*
+	$(PYTHON) scripts/check_floorplan.py $* build/pnr/$*/b0/final.def --netlist $(B0_SYNTH_DIR)/$*/synth.v
+
+layout-checks-b0-wismar_ce: build/pnr/wismar_ce/b0/final.v
+	$(PYTHON) scripts/check_slvt.py $< --top wismar_ce
+	$(PYTHON) scripts/check_floorplan.py wismar_ce build/pnr/wismar_ce/b0/final.def \
+		$(foreach partition,$(PARTITIONS),--lef build/pnr/$(partition)/b0/views/$(partition).lef)
+
+signoff-b0-scripts: $(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix layout-checks-b0-,$(LEVELS)) \
+	scan-shift-b0-wismar_ce flat-timing-b0 ir-share-b0
+
+signoff-b0:
+	command -v /usr/bin/time >/dev/null || { echo "signoff-b0: /usr/bin/time is missing"; exit 1; }
+	mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) eco-b0-ce_segment eco-b0-ce_tracker $(B0_VIEWS)
+	$(MAKE) frozen-lists-check
+	status=0; \
+	$(MAKE) signoff-ce_segment-b0 > $(SIGNOFF_DIR)/ce_segment-b0.log 2>&1 & segment_pid=$$!; \
+	$(MAKE) signoff-ce_tracker-b0 > $(SIGNOFF_DIR)/ce_tracker-b0.log 2>&1 & tracker_pid=$$!; \
+	$(MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v; top_status=$$?; \
+	wait $$segment_pid || status=1; \
+	wait $$tracker_pid || status=1; \
+	if [ $$top_status -eq 0 ]; then \
+		$(MAKE) signoff-wismar_ce-b0 > $(SIGNOFF_DIR)/wismar_ce-b0.log 2>&1 || status=1; \
+	else \
+		status=1; \
+	fi; \
+	for level in $(LEVELS); do echo "== $$level-b0"; tail -n 30 $(SIGNOFF_DIR)/$$level-b0.log; done; \
+	$(MAKE) -k signoff-b0-scripts || status=1; \
+	exit $$status

@@ -61,6 +61,7 @@ TARGETS = {
 ROW_HEIGHT = 0.27
 UTILIZATION_GROWTH = 20.0
 FIXED_OUTLINE_TOLERANCE = 0.5
+FILL_MASTERS = ("FILLER", "DECAP")
 SCAN_ENABLE_FANOUT = 100
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
 KEEPOUT_FILL = 0.1
@@ -259,8 +260,11 @@ def check_outline(report, layout, target, variables, sizes, core, netlist):
         setting = float(variables.get("CORE_UTILIZATION", "nan"))
         report.check("utilization setting", setting == target["utilization"],
                      f"CORE_UTILIZATION {setting} (target {target['utilization']})")
+    # Fill and decap cells of a finished layout take the free sites, so they are not counted.
     used = 0.0
     for master, *_ in layout.components.values():
+        if master.startswith(FILL_MASTERS):
+            continue
         if master not in sizes:
             raise ValueError(f"no LEF size for {master}")
         used += sizes[master][0] * sizes[master][1]
