@@ -358,11 +358,66 @@ inputs.
      - 0
      - 22.25 x 259.95 um, 3,617 um2 cells
      - B0 layout ECOs on the routed partitions
+   * - R14
+     - 86cee2b
+     - all
+     - clean build, GDS, whole sign-off with the fixed segment outline (partitions PASS, top FAIL: slew on one scan enable net; stopped in the top's DRC)
+     - as R15
+     - as R15
+     - as R15
+     - as R15
+     - as R15
+     - as R15, but for one ``HB1xp67`` at the top
+     - Clean sign-off of A0
+   * - R15
+     - 86cee2b
+     - ce_segment
+     - clean build, GDS, whole sign-off (PASS)
+     - +14.4
+     - 0
+     - +7.9
+     - 2 gcell edges, free tracks
+     - 0
+     - 131.06 x 259.95 um, 17,225 um2 cells; 13 SRAM hold buffers
+     - Clean sign-off of A0
+   * - R15
+     - 86cee2b
+     - ce_tracker
+     - clean build, GDS, whole sign-off (PASS)
+     - +4.2
+     - 0
+     - +9.2
+     - 1 gcell edge, free tracks
+     - 0
+     - 22.25 x 259.95 um, 3,615 um2 cells
+     - Clean sign-off of A0
+   * - R15
+     - 86cee2b
+     - wismar_ce
+     - clean build with the ECO stage and its slew guard, GDS, whole sign-off (PASS)
+     - +52.7
+     - 0
+     - +8.0
+     - 1 gcell edge, free tracks
+     - 0
+     - 588.06 x 294.03 um, 143,287 um2 cells with the partitions; 1,431 hold cells
+     - Clean sign-off of A0
+   * - B0-2
+     - 86cee2b with the B0 patches
+     - ce_tracker
+     - B0 ECO on R14's routed layout (the same as R15's), GDS, whole sign-off (FAIL: equiv, two product bits undecided, listed as a tool row)
+     - +4.8
+     - 0
+     - +6.0
+     - none in the ECO's reroute
+     - 0
+     - 22.25 x 259.95 um, 3,627 um2 cells
+     - B0 layout ECOs on the routed partitions
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
 ``wismar_ce_routed.png``, ``ce_segment_routed.png`` and
-``ce_tracker_routed.png`` (R13), all drawn by ``scripts/layout_picture.py``.
+``ce_tracker_routed.png`` (R15), all drawn by ``scripts/layout_picture.py``.
 From R4 on the timing columns are the flow's own figures after routing, with
 extracted parasitics; the sign-off figures of R9 and R12 are in the run record
 Sign-off of every level.

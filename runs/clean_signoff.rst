@@ -1,84 +1,93 @@
-Clean sign-off of A0 (R13)
-==========================
+Clean sign-off of A0 (R13 to R15)
+=================================
 
-R13 is the first run of ``make signoff`` as one command: a fresh clone of
-commit c450f48, with an empty build folder and an empty ``HOME``, rebuilt
-every level from its sources to GDS, ran the sign-off command on each level
-with ``--record``, and then every project script.
-It took 2 hours 41 minutes (9,679 s) and ended with exit status 2.
-The tracker is signed off. The segment and the top are not: both miss the
-die-area goal that joined the limits with this round, by 0.10% and 0.13%, and
-the top's levels check failed because its run started beside the partitions'
-runs. Every project script passed.
+Each of these runs is one ``make signoff`` in a fresh clone of one commit,
+with an empty build folder: every level rebuilt from its sources to GDS, the
+sign-off command on each level with ``--record``, then every project script.
+R15, from commit d5b2c83, gave ``SIGNOFF PASS`` on
+every level, and every project script passed, so A0 is signed off from one
+clean build.
+It took 1 hour 58 minutes (exit status 0), in 12.4 GB at the most
+(the top's run).
 
 Schedule
 --------
 
-The partitions were built one after the other (segment, then tracker, 9
-minutes in all at four threads). Their sign-off runs then started side by
-side, the segment on 4 jobs and the tracker on 3, while the top was built
-(6 minutes), and the top's run started on 8 jobs once its GDS and the feed
-point check were done.
+The partitions are built one after the other (segment, then tracker). Their
+sign-off runs then go side by side, the segment on 9 jobs and the tracker on
+4, while the top is built and its feed points are read again and compared
+with the committed ones. The top's run starts on 14 jobs once both partition
+runs have ended, because its power, IR-drop and levels checks read them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Level (R15)
      - Jobs
      - Wall time
      - Largest process
      - Verdict
    * - ce_segment
-     - 4
-     - 1 h 38 min
+     - 9
+     - 36 min 50 s
      - 8.4 GB
-     - FAIL (goals)
+     - PASS
    * - ce_tracker
-     - 3
-     - 41 min
+     - 4
+     - 25 min 50 s
      - 3.8 GB
      - PASS
    * - wismar_ce
-     - 8
-     - 2 h 18 min
-     - 13.2 GB
-     - FAIL (goals, levels)
-
-The machine's memory in use, sampled every 15 s, peaked at 34.4 GB of 48
-with all three runs going. That figure also holds other work that ran on the
-machine at the time, so the runs alone used less. The top's DRC, 354 windows,
-took most of its run.
+     - 14
+     - 1 h 1 min 46 s
+     - 12.4 GB
+     - PASS
 
 Last lines of each level's report::
 
-    SIGNOFF FAIL ce_segment (not signed off): 27 passed; failed: goals;
-      not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ce_segment: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
     SIGNOFF PASS ce_tracker: 27 passed; not applicable: frozen, macros,
       antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL wismar_ce (not signed off): 27 passed; failed: levels, goals;
-      not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS wismar_ce: 29 passed; not applicable: frozen, antenna,
+      rebuilt, faults, record
 
-Failures
---------
+Runs before R15
+---------------
 
-* Segment, goals: ``die_area_um2`` 34,133 (at most 34,100). The floorplan
-  sizes the core from the synthesized cells at 46% utilization. The RTL
-  change after the freeze (plan, section RTL freeze) added 29 um2 of cells,
-  and the outline grew from 131.06 x 259.95 um (R9) to 131.18 x 260.20 um.
-* Top, goals: ``die_area_um2`` 173,225 (at most 173,000). The top's outline
-  is set by the partition row and the strips, so it follows the segment's.
-* Top, levels: each partition's run must have judged the same GDS with a
-  pass. The top's run read the partitions' reports when it started, before
-  either run had written one, and so also counted no partition power in its
-  power and IR-drop checks (0.30% and 0.47%). Run once more on the same
-  layout after the partitions' runs had ended (``--only power,ir,levels``,
-  6 minutes), the top counts each segment with 32.35 mW and the tracker with
-  0.754 mW, drops 1.26% (VDD) and 1.32% (VSS), and levels passes for the
-  tracker and fails for the segment, whose run says FAIL.
+* R13 (commit c450f48) missed the die-area goal at the segment (34,133 um2,
+  at most 34,100) and at the top (173,225 um2, at most 173,000). The
+  floorplan sized the segment's core from the synthesized cells at 46%
+  utilization, and the RTL change after the freeze (plan, section RTL
+  freeze) had added 29 um2 of cells. The top's levels check failed too,
+  because its run started beside the partitions' runs and found neither of
+  their reports. The tracker passed.
+* The segment's outline is now fixed at R9's, 131.06 x 259.95 um (34,069 um2),
+  and the floorplan check holds the synthesized netlist to 46% of that core
+  within half a point (46.13%). The tracker takes the segment's height, and
+  the top's outline follows: 588.06 x 294.03 um (172,907 um2). The feed
+  points were read again from these layouts (commit 15166b3).
+* A first clean run from commit 15166b3 was stopped after the segment's run:
+  with the die within its goal, sign-off failed the pending rows for the die
+  area, under which nothing failed any more. They were removed.
+* R14 (commit 7d5c67a) passed both partitions. The top failed one check::
 
-``make signoff`` now starts the top's run after both partitions' runs have
-ended (commit c086898), and both die-area misses stand in
-``signoff/pending`` with their cause.
+      FAIL  electrical   11 of 13 items passed, 41 s
+              fail slew/func/SS: 11 pins over; worst
+                u_input_stage1.tone_rx1_q[10]$_DFF_P_/SE 0.3251 ns (at most 0.32)
+
+  The eleven pins hang on one scan enable net behind ``rebuffer50``, an
+  ``HB1xp67`` that setup repair had put in, driving 17.9 fF. The flow's
+  timer reports no slew on a net that case analysis holds constant, and
+  scan_en is held at 0 in the functional constraints, so neither the repair
+  nor the ECO stage saw it (0.00 ps at the buffer's output, against 288 to
+  324 ps in sign-off's timer, with 8.9 and 8.4 fF of wire). The top's ECO stage now
+  reads the slews with scan_en free and swaps each buffer or inverter that
+  drives a pin over 90% of the 320 ps limit for the strong cell of its kind
+  (commit d5b2c83). On R14's layout it swapped only ``rebuffer50``, for a
+  ``BUFx4``, and slack, electrical and routing then passed (``--only``).
+  The run was stopped during the top's DRC, after 26 of its checks had
+  passed (LVS among them).
 
 Results
 -------
@@ -86,26 +95,26 @@ Results
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (R15)
      - ce_segment
      - ce_tracker
      - wismar_ce
    * - Setup at SS (ps)
-     - +27.8
-     - +11.0
-     - +68.6
+     - +21.7
+     - +12.7
+     - +62.9
    * - Hold at FF (ps)
-     - +8.1
-     - +7.5
-     - +5.6
+     - +8.2
+     - +8.6
+     - +4.3
    * - IR drop, VDD / VSS (%)
-     - 0.45 / 0.43
-     - 0.09 / 0.08
-     - 1.26 / 1.32 (run again, above)
+     - 0.46 / 0.43
+     - 0.10 / 0.10
+     - 1.26 / 1.33
    * - Power (mW)
-     - 32.35
-     - 0.754
-     - 2.18 own, 132.3 with the partitions
+     - 32.65
+     - 0.703
+     - 133.6 with the partitions
    * - Lines / branches covered (%)
      - 98.2 / 97.6
      - 99.3 / 99.2
@@ -114,40 +123,50 @@ Results
      - 28 / 17
      - 27 / 16
      - 30 / 20
-   * - Placed cells
-     - 76,386
-     - 25,056
-     - 7,193
+   * - Placed cells, without taps and fill
+     - 76,973
+     - 25,081
+     - 7,392
    * - Die (um2)
-     - 34,133
-     - 5,775
-     - 173,225
+     - 34,069
+     - 5,783
+     - 172,907
    * - DRC, LVS, routing
      - pass
      - pass
      - pass
 
+The top's hold cells are 1,244 from the repair after the tree, 109 from the
+patch after global routing and 78 from the ECO stage, 1,431 in all. R13 had
+1,136, and the target of a quarter of R12's 5,177 (1,294) is missed by 137.
+The segment's banks have 13 hold buffers in front of their 552 inputs.
+
 The project's scripts, all on the same layouts:
 
-* four-state reset check: pass; pilot loop: 56 cycles (at most 74);
-* SLVT share: 22.4% (segment), 17.8% (tracker), 4.8% (top), no SLVT
-  sequential cell; floorplan and channel checks: pass;
+* four-state reset check: pass, no unknown control output; pilot loop: 56
+  cycles (at most 74);
+* SLVT share: 23.5% (segment), 22.8% (tracker), 5.1% (top), no SLVT
+  sequential cell; floorplan and channel checks: pass (channels 6.70 to
+  7.18 um, the segment at 46.13% of its fixed core);
 * scan shift through all 12 chains of the final netlists: pass (5,415,
   1,552 and 884 flops a chain);
-* clock report: pass (run record The top's clock distribution);
+* clock report: the top's 1,770 registers at 538.1 ps (SS) and 341.5 ps (FF)
+  on average, and each partition's registers 10 to 21 ps (SS) and 9 to 17 ps
+  (FF) after them; sign-off's largest port register offset is 34.5 ps, at the
+  top (at most 44.6);
 * flat timing, OpenSTA on every level's final netlist and extraction: setup
-  +19.03 ps (SS, inside the tracker), hold +5.63 ps (FF, inside the top) and
-  +10.00 ps (SS); pass;
-* IR share: pass, 1.71% (VDD) and 1.75% (VSS) for the top and the segment
-  with the top's figures of the second run (the run within ``make signoff``
-  read the first ones).
+  +12.68 ps (SS, inside the tracker), hold +4.34 ps (FF, inside the top) and
+  +19.84 ps (SS); pass;
+* IR share: pass, 1.72% (VDD) and 1.76% (VSS) for the top and the segment
+  together (at most 3%).
 
 ``runs/signoff.csv`` holds the figures that each run recorded.
 
-Not run
--------
+Not checked
+-----------
 
-* The die-area misses were not mended in this run: mending them changes the
-  segment's floorplan, and so every level's layout.
-* The top's whole run was not repeated after the partitions' runs; only its
-  power, IR-drop and levels checks were.
+* Why the top's hold cells grew from R13's 1,136 to 1,431 with the new
+  outlines was not traced. The partitions' clock pins and views changed with
+  their layouts, and the top's tree was not measured again against them.
+* The ECO stage's hold guard is still a constant (8 ps a corner), not taken
+  from the layout's measured clock offsets.

@@ -2,33 +2,33 @@ name,figure,value
 ce_segment,bench_full_band_ltf_latency_cycles,21
 ce_segment,bench_ltf_latency_cycles,20
 ce_segment,bench_symbol_cycles,4095
-ce_segment,cell_area_um2,11461.4
-ce_segment,core_area_um2,33264.2
-ce_segment,die_area_um2,34133
+ce_segment,cell_area_um2,11500.5
+ce_segment,core_area_um2,33201.5
+ce_segment,die_area_um2,34069
 ce_segment,excepted_endpoints,0
 ce_segment,exceptions,2
-ce_segment,hold_slack_ns,0.008142
+ce_segment,hold_slack_ns,0.008185
 ce_segment,period_ns,0.8928
-ce_segment,power_mw,32.3479
-ce_segment,setup_slack_ns,0.027845
+ce_segment,power_mw,32.6544
+ce_segment,setup_slack_ns,0.021682
 ce_segment,synth_cells,66458
 ce_segment,timed_endpoints,44960
-ce_segment,wire_length_um,563896
+ce_segment,wire_length_um,565267
 ce_tracker,bench_full_band_ltf_latency_cycles,21
 ce_tracker,bench_ltf_latency_cycles,20
 ce_tracker,bench_symbol_cycles,4095
-ce_tracker,cell_area_um2,3550.52
-ce_tracker,core_area_um2,5165.77
-ce_tracker,die_area_um2,5774.88
+ce_tracker,cell_area_um2,3559.72
+ce_tracker,core_area_um2,5174.27
+ce_tracker,die_area_um2,5783.37
 ce_tracker,excepted_endpoints,0
 ce_tracker,exceptions,2
-ce_tracker,hold_slack_ns,0.007453
+ce_tracker,hold_slack_ns,0.008565
 ce_tracker,period_ns,0.8928
-ce_tracker,power_mw,0.75416
-ce_tracker,setup_slack_ns,0.011027
+ce_tracker,power_mw,0.703481
+ce_tracker,setup_slack_ns,0.012685
 ce_tracker,synth_cells,21681
 ce_tracker,timed_endpoints,12876
-ce_tracker,wire_length_um,111791
+ce_tracker,wire_length_um,108942
 ce_tracker-b0,bench_full_band_ltf_latency_cycles,21
 ce_tracker-b0,bench_ltf_latency_cycles,20
 ce_tracker-b0,bench_symbol_cycles,4095
@@ -48,16 +48,16 @@ ce_tracker-b0,wire_length_um,113298
 wismar_ce,bench_full_band_ltf_latency_cycles,21
 wismar_ce,bench_ltf_latency_cycles,20
 wismar_ce,bench_symbol_cycles,4095
-wismar_ce,cell_area_um2,1161.59
-wismar_ce,core_area_um2,171323
-wismar_ce,die_area_um2,173225
+wismar_ce,cell_area_um2,1182.54
+wismar_ce,core_area_um2,171007
+wismar_ce,die_area_um2,172907
 wismar_ce,excepted_endpoints,4
 wismar_ce,exceptions,6
-wismar_ce,hold_slack_ns,0.00563
+wismar_ce,hold_slack_ns,0.004344
 wismar_ce,max_delays_ns,0.4464
 wismar_ce,period_ns,0.8928
-wismar_ce,power_mw,2.18336
-wismar_ce,setup_slack_ns,0.068588
+wismar_ce,power_mw,133.606
+wismar_ce,setup_slack_ns,0.062899
 wismar_ce,synth_cells,4054
 wismar_ce,timed_endpoints,9572
-wismar_ce,wire_length_um,195908
+wismar_ce,wire_length_um,198682

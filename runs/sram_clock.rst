@@ -207,3 +207,7 @@ Not checked
 * The upper banks are still clocked 12 to 15 ps later than the lower ones at
   FF, because their tap is 40 to 50 um further from their pins. This was left
   as it is, since their inputs need no hold buffer.
+
+In R15, after the segment's outline was fixed at 131.06 x 259.95 um, the
+flow's count is 13 hold buffers in front of the 552 bank inputs (607 in their
+fan-in), and the segment's sign-off passes hold at FF with +8.2 ps.

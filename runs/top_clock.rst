@@ -206,3 +206,17 @@ Not checked
   netlist, although the builder was given LVT cells only, so a later step
   swapped them. The trunk and the input stages' chains are LVT. Where the
   swap happens was not traced.
+
+After the outline change (R15)
+------------------------------
+
+With the segment's outline fixed at 131.06 x 259.95 um, every level was laid
+out again. The clock report of R15 gives the top's 1,770 registers a mean of
+538.1 ps (SS) and 341.5 ps (FF), with 62.6 and 44.1 ps of skew, and each
+partition's registers 10 to 21 ps (SS) and 9 to 17 ps (FF) after them.
+Sign-off's largest port register offset is 34.5 ps, at the top's input stage
+2 (at most 44.6 ps). The top's hold cells rose to 1,431 (1,244 from the
+repair after the tree, 109 from the patch, 78 from the ECO stage), over the
+target of 1,294. Setup is +62.9 ps and hold +4.3 ps at the top's sign-off,
+and flat timing passes (hold +4.34 ps at FF). Which ends took the extra cells
+was not traced.

@@ -11,57 +11,60 @@ slope that a pilot tracker measures. It runs on one clock, `clk_bb` at
 smoothing in the segments and a pilot-loss flag in the tracker as ECOs on
 A0's routed layouts.
 
-**The design is not signed off.** The clean build R13 gives `SIGNOFF PASS` for
-the tracker; the segment and the top miss the die-area goal by 0.10% and
-0.13% (see Status). Release 1.0 has not been made.
+**A0 is signed off; B0 is not, and release 1.0 has not been made.** The clean
+build R15 (commit d5b2c83) gives `SIGNOFF PASS` on every level of A0, and
+every project script passes. B0's tracker passes all but one tool-listed
+check, and B0's segment misses setup (see Status).
 
-![Routed top, run R13](runs/wismar_ce_routed.png)
+![Routed top, run R15](runs/wismar_ce_routed.png)
 
 ## Targets and results
 
-A0's figures come from run R13: one `make signoff` from a fresh clone of
-commit c450f48 (RTL of commit 86cee2b), which rebuilt every level to GDS,
-ran the sign-off command on each and every project script (run record Clean
-sign-off of A0). Setup and hold are the sign-off command's, with extracted
-parasitics at the slow (SS), typical and fast (FF) corners in both modes.
-B0's figures come from the layout ECO of the tracker on R13's routed
-database (run B0-1, commit bf4875e) and from the B0 benches (commit
-5a56a76). The runs are described in `runs/`.
+A0's figures come from run R15: one `make signoff` from a fresh clone of
+commit d5b2c83 (RTL of commit 86cee2b), which rebuilt every level to GDS,
+ran the sign-off command on each and every project script in 1 hour 58
+minutes (run record Clean sign-off of A0). Setup and hold are the sign-off
+command's, with extracted parasitics at the slow (SS), typical and fast (FF)
+corners in both modes. B0's figures come from the tracker's layout ECO and
+whole sign-off run on R14's routed tracker, which equals R15's (run B0-2,
+commit 237bcf0), from the segment's ECO in the work tree of this commit (run
+record B0 layout ECOs on the routed partitions) and from the B0 benches
+(commit 5a56a76). The runs are described in `runs/`.
 
-| Target | Specification | A0, measured (run) | B0, measured (run) |
+| Target | Specification | A0, measured (R15) | B0, measured (run) |
 |---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +27.8 ps, tracker +11.0 ps, top +68.6 ps (R13) | tracker +9.4 ps (B0-1); segment and top not laid out |
-| Hold at FF | 8 ps uncertainty | segment +8.1 ps, tracker +7.5 ps, top +5.6 ps (R13) | tracker +2.2 ps (B0-1) |
-| Flat timing across the levels | both modes, SS and FF | setup +19.03 ps (tracker), hold +5.63 ps (FF), +10.00 ps (SS); pass (R13, `make flat-timing`) | not run |
-| Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,133 (miss), 5,775, 173,225 (miss) um2 (R13) | frozen outlines (B0-1) |
-| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 284 ps, tracker 248 ps, top 528 ps; largest port register offset 22.4 ps (R13) | tree frozen |
-| Top's hold cells | under a quarter of R12's 5,177 | 1,136: 1,033 repair, 92 patch, 11 ECO (R13) | not laid out |
-| SRAM input hold buffers | under 100 a segment | 70 (R13; 325 in R9) | unchanged |
-| Tone bus input delay | 330 ps | in the constraints, met (R13) | as A0 |
-| Matrix bus output delay | 400 ps | in the constraints, met (R13) | as A0 |
-| SLVT share | at most 32% | 22.4% (segment), 17.8% (tracker), 4.8% (top) (R13) | not checked |
-| Utilization at the floorplan | segment 46%, tracker 58% | 46.0%, 58.0% (R13, `make check-LEVEL`) | frozen |
-| Channels between partitions | at most 12 um | 6.75 to 7.06 um (R13) | frozen |
-| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off (R13) | as A0 (B0-1) |
-| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.32%, segment 0.45 / 0.43%, tracker 0.09 / 0.08% (VDD / VSS); top and segment 1.71 / 1.75% (R13, `make ir-share`) | not run |
-| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) (R13) | tracker's two chains pass (B0-1) |
-| Pilot loop | at most 74 cycles | 56 cycles (R13) | not run |
-| Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band (R13) | 20 and 21 (B0 benches) |
-| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) (R13) | 4,095 (B0 benches) |
-| Power-up outputs | no unknown control output after reset | none (R13, `make reset-check`) | not run |
-| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% (R13) | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 (R13) | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
-| Equivalence of the final netlist | proved | every level (R13, sign-off) | tracker proved against B0's RTL (B0-1) |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 114 added, 0 moved; segment's patch 2,634 cells, over the limit |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +62.9 ps | tracker +12.7 ps (B0-2); segment -38.7 ps (miss); top not run |
+| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +4.3 ps | tracker +6.3 ps (B0-2); segment +4.8 ps |
+| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +4.34 ps (FF), +19.84 ps (SS); pass (`make flat-timing`) | not run |
+| Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
+| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 539 ps; largest port register offset 34.5 ps (top) | tree frozen |
+| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,431 (miss): 1,244 repair, 109 patch, 78 ECO; R13 had 1,136 | not laid out |
+| SRAM input hold buffers | under 100 a segment | 13 | unchanged |
+| Tone bus input delay | 330 ps | in the constraints, met | as A0 |
+| Matrix bus output delay | 400 ps | in the constraints, met | as A0 |
+| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 5.1% (top) | not checked |
+| Utilization at the floorplan | segment 46%, tracker 58% | 46.13% of the segment's fixed core, 58.0% (`make check-LEVEL`) | frozen |
+| Channels between partitions | at most 12 um | 6.70 to 7.18 um | frozen |
+| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | as A0 (B0-2) |
+| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.10 / 0.10% (VDD / VSS); top and segment 1.72 / 1.76% (`make ir-share`) | tracker passes (B0-2); top not run |
+| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) | tracker's and segment's chains pass; top not run |
+| Pilot loop | at most 74 cycles | 56 cycles | not run |
+| Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band | 20 and 21 (B0 benches) |
+| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) | 4,095 (B0 benches) |
+| Power-up outputs | no unknown control output after reset | none (`make reset-check`) | not run |
+| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
+| Equivalence of the final netlist | proved | every level (sign-off) | tracker proved by the equivalence checker, sign-off's equiv undecided on 2 registers (tool row); segment not proved |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 116 added, 0 moved (B0-2); segment 363 added, 0 moved |
 
 ### Cells: estimates against measured
 
-| Level | Requirements' estimate | Synthesized (R13) | Placed (R13) |
+| Level | Requirements' estimate | Synthesized (R15) | Placed (R15) |
 |---|---|---|---|
-| ce_segment, each of four | 25,000 | 66,458 | 76,386 |
-| ce_tracker | 19,000 | 21,681 | 25,056 |
-| wismar_ce, own cells | 10,000 | 4,054 | 7,193 (with 1,136 hold cells) |
-| Whole design | 129,000 | 291,567 | 337,793 |
+| ce_segment, each of four | 25,000 | 66,458 | 76,973 |
+| ce_tracker | 19,000 | 21,681 | 25,081 |
+| wismar_ce, own cells | 10,000 | 4,054 | 7,392 (with 1,431 hold cells) |
+| Whole design | 129,000 | 291,567 | 340,365 |
 
 The design is about 290,000 synthesized cells where the requirements
 estimated 129,000. The segment's estimate left out the about 40 multipliers
@@ -72,71 +75,71 @@ cut to reach a size.
 
 ## Status
 
-Figures above are from R13 (commit c450f48) and the B0 runs named. This
-commit adds records, the B0 work and the changes listed under Open.
+A0's figures above are from R15 (commit d5b2c83). This commit adds the run
+records, the B0 sign-off configurations and the segment's B0 ECO script.
 
 Closed:
 
-* `make signoff` runs as one command from a clean clone (R13, 2 hours 41
-  minutes): the partitions' sign-off runs side by side while the top is laid
-  out, then the top's, then every project script. The tracker is signed off
-  (`SIGNOFF PASS`); every project script passes (reset check, pilot loop,
-  SLVT and floorplan checks, scan shift through 12 chains, clock report, flat
-  timing, IR share).
+* A0 is signed off from one clean build: `make signoff` in a fresh clone of
+  commit d5b2c83 (R15) rebuilt every level to GDS, gave `SIGNOFF PASS` on the
+  segment, the tracker and the top, and every project script passed (reset
+  check, pilot loop, SLVT and floorplan checks, scan shift through 12 chains,
+  clock report, flat timing, IR share). The partitions' runs go side by side
+  while the top is laid out, then the top's run (segment 37 min, tracker 26
+  min, top 62 min, 1 hour 58 minutes in all, 12.4 GB at the most).
+* The outlines meet the specification's die-area goals: the segment's outline
+  is fixed at 131.06 x 259.95 um, and the floorplan check holds the
+  synthesized netlist to 46% of its core (46.13%).
+* The top's ECO stage has a slew guard. R14 failed the slew limit at eleven
+  scan enable pins (325 ps against 320 ps), which the layout's timer did not
+  see while case analysis held scan_en (run record Clean sign-off of A0).
 * The top's clock tree is designed from the floorplan
   (`flow/wismar_ce/clock_trunk.tcl`): a trunk along the south strip with one
-  tap per partition, the top's registers balanced below each tap against the
-  partition's insertion, and the tone bus registers clocked ahead. The top's
-  hold cells fell from 5,177 (R12) to 1,136 (run record The top's clock
-  distribution).
-* The segment's banks each have a clock buffer at their pin: 70 hold buffers
-  in front of the bank inputs, against 325 (run record SRAM clock buffers at
-  the banks).
+  tap per partition and the top's registers balanced below each tap against
+  the partition's insertion (run record The top's clock distribution).
+* The segment's banks each have a clock buffer at their pin: 13 hold buffers
+  in front of the bank inputs, against 325 in R9 (run record SRAM clock
+  buffers at the banks).
 * IR drop is fed where the chip and the top connect (`signoff/LEVEL.feeds.toml`,
   `make feed-points`), and every level stays within its 1.5% (run record IR
   drop fed where the levels connect).
-* The equivalence job runs with the reference's unknowns free: the segment's
-  open value came from exclusive `if`/`else if` chains, rewritten after the
-  freeze with the equivalence report as the reason (plan, section RTL freeze).
-* Surviving mutants got better tests (run record Mutant survivors).
-* CI's function checks of the three levels run side by side: `make ci` took
-  19 minutes in a clean clone of commit 6478841 with an empty `HOME`,
-  against 32 before, and CI also builds B0's patched sources.
-* Every row of the runs table gives its figures; the top's congestion map is
-  in the run record Congestion of the top's first global routes.
+* The equivalence job runs with the reference's unknowns free, after the RTL
+  change named in the plan's section RTL freeze; surviving mutants got better
+  tests (run record Mutant survivors); `make ci` runs its parts side by side
+  (about 21 minutes in a clean clone of commit 237bcf0 with an empty `HOME`,
+  on a loaded machine); every row of the runs table gives its figures.
 * B0: the specification of both ECOs (plan and interface document, section
   B0 stepping), the reference model's revision setting, 19 B0 cases, the RTL
   and testbench patches in `eco/b0/` (`make b0-sources`), and benches that
-  pass coverage and mutants at every level on B0's RTL (run records B0 RTL
-  and function checks, B0 testbench runs).
-* B0's layout ECO of the tracker on R13's routed database, proved equivalent
-  to B0's RTL (`make eco-b0-ce_tracker`, run record B0 layout ECOs on the routed partitions).
+  pass coverage and mutants at every level on B0's RTL.
+* B0's tracker: its layout ECO (116 cells added, none moved) passes 27 checks
+  of its whole sign-off run (`make signoff-ce_tracker-b0`), with the frozen
+  table generated from the patch (`make frozen-lists`).
 * The hand-off target (`make handoff`) builds a revision's GDS, LEF, Liberty,
-  netlists, SPEF and numeric constraints into `build/handoff/REVISION`; A0's
-  was built from R13 (run record Hand-off of A0). The integration notes
-  give what the chip top needs.
+  netlists, SPEF and numeric constraints into `build/handoff/REVISION`. The
+  integration notes give what the chip top needs.
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-* The segment's die is 34,133 um2 against the goal of 34,100, and the top's
-  173,225 against 173,000. The RTL change after the freeze added 29 um2 of
-  cells, and the floorplan sizes the segment's core at 46% utilization; the
-  top's outline follows. The floorplan must be held to the outline goal and
-  every level laid out and signed off again.
-* The top's levels check failed in R13 because its run started beside the
-  partitions' runs. `make signoff` now starts it after them (commit c086898);
-  the top's power, IR drop and levels checks were rerun on R13 and read the
-  partitions' runs.
-* The ECO stage's hold guard is a constant; it does not measure the offset
-  of the top's registers against the mean of all registers (R13: 9 ps SS and
-  11 ps FF ahead, which favours the inputs in flat timing).
+* The top's hold cells are 1,431 in R15 (1,244 repair, 109 patch, 78 ECO),
+  over the target of 1,294 (a quarter of R12's 5,177). R13, before the
+  outline change, had 1,136. The cause was not traced.
+* The ECO stage's hold guard is a constant (8 ps a corner); it is not taken
+  from the layout's measured clock offsets.
 * Seven mutant survivors change a partition's own ports but no value at the
   block's pins; a bench of a partition alone would see them.
-* B0: the segment's layout ECO (its automatic patch is 2,634 cells against
-  the 400-cell limit), the top with B0's partitions, the sign-off
-  configurations `signoff/LEVEL-b0.toml` with their `[frozen]` tables, flat
-  timing and the project scripts on B0, and B0's hand-off.
-* Release 1.0: not made, since neither stepping is signed off at every level.
+* B0's tracker: sign-off's equiv leaves two multiplier product registers
+  undecided, because B0's synthesis maps that multiplier differently from
+  the A0 cells that the ECO keeps. The equivalence checker proves the netlist
+  equal to B0's RTL (`make equiv-b0-ce_tracker`). The row in
+  `signoff/pending` is marked as a fault of the sign-off command.
+* B0's segment: the ECO (`make eco-b0-ce_segment`) now fits in 363 cells
+  with no A0 cell moved, but misses setup at SS by 38.7 ps at sign-off, and
+  its equivalence is not proved (run record B0 layout ECOs on the routed
+  partitions).
+* B0's top (`signoff/wismar_ce-b0.toml`), `make signoff-b0`, the B0 project
+  scripts and B0's hand-off have not run whole, since they need the segment.
+* Release 1.0: not made, since B0 is not signed off at every level.
 
 The team's tools are named, with their versions and the steps they run, in
 `tools/README.rst`.
@@ -161,6 +164,7 @@ names with their versions and steps. Results go to `build/`.
 | `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
 | `make handoff [REVISION=A0]` | a revision's hand-off views into `build/handoff/REVISION` |
 | `make b0-sources`, `make eco-b0-PARTITION`, `make equiv-b0-PARTITION`, `make scan-shift-b0-PARTITION` | B0's patched sources, a partition's B0 layout ECO, its equivalence with B0's RTL and its scan shift |
+| `make frozen-lists`, `make signoff-PARTITION-b0`, `make eco-b0-wismar_ce`, `make signoff-wismar_ce-b0`, `make signoff-b0` | the generated `[frozen]` tables of B0, a level's B0 sign-off, the top's B0 variant, and B0's whole sign-off with its scripts |
 | `make scan-shift-LEVEL`, `make flat-timing`, `make clock-report-LEVEL`, `make ir-share`, `make layout-checks-LEVEL` | the project's checks on the layout |
 | `make pilot-loop`, `make reset-check` | the pilot loop latency and the four-state reset check |
 | `make equiv-LEVEL`, `make equiv-placed-LEVEL` | the equivalence checker on a netlist |
