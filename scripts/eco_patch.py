@@ -2,6 +2,7 @@
 import argparse
 import collections
 import gzip
+import itertools
 import os
 import random
 import re
@@ -212,10 +213,19 @@ class Design:
 
 
 class Patterns:
-    def __init__(self, count, liberty_files):
+    def __init__(self, count, liberty_files, control=()):
         self.count = count
         self.mask = (1 << count) - 1
         self.functions = {}
+        # Registers of control take every combination of their values in turn.
+        self.control = {}
+        for index, key in enumerate(control):
+            block = sum(1 << combination for combination in range(1 << len(control))
+                        if combination >> index & 1)
+            value = 0
+            for start in range(0, count, 1 << len(control)):
+                value |= block << start
+            self.control[key] = value & self.mask
         for path in liberty_files:
             self.read_liberty(path)
 
@@ -247,7 +257,19 @@ class Patterns:
         return (1 << generator.randrange(1024)) | (1 << generator.randrange(1024))
 
     def leaf(self, key):
-        return random.Random(repr(key)).getrandbits(self.count)
+        if key[0] in self.control:
+            return self.control[key[0]]
+        value = random.Random(repr(key)).getrandbits(self.count)
+        if not self.control:
+            return value
+        # With the control registers covered, the upper half of the patterns has sparse
+        # register outputs, which give adders long carry chains.
+        generator = random.Random(repr(("sparse", key)))
+        sparse = self.mask
+        for _ in range(3):
+            sparse &= generator.getrandbits(self.count)
+        upper = self.mask ^ ((1 << (self.count // 2)) - 1)
+        return (value & ~upper) | ((self.mask & ~sparse) & upper)
 
     def evaluate(self, master, pin, inputs):
         if (master, pin) not in self.functions:
@@ -409,6 +431,732 @@ def new_sources(new, layout, ends):
     return sources
 
 
+# MASK SPLIT
+# Where the base gates two operand words with one shared mask net and the change gives each word
+# a mask of its own, the layout's adders can stay. Synthesis of the base is free to apply the
+# shared mask after it has combined the two words (a carry as mask & left & right), so the inputs
+# of those gates cannot simply be moved to one side. Each gate is held instead to the value that
+# its net must carry: the base's logic with every mask open and each word zeroed by its new mask.
+# A gate that misses it gets new masks on its mask inputs, or else gated copies of its raw
+# operand bits. The masks are read off the gates that combine a single register bit with a
+# control net, in both netlists.
+SPLIT_CELLS = {"AND": "AND2x2_ASAP7_75t_L", "OR": "OR2x2_ASAP7_75t_L", "INV": "INVx2_ASAP7_75t_L",
+               "AO21": "AO21x2_ASAP7_75t_L", "AO31": "AO31x2_ASAP7_75t_L",
+               "AOI21": "AOI21x1_ASAP7_75t_L"}
+
+
+def word_of(cell):
+    return re.sub(r"\[\d+\]$", "", REGISTER_SUFFIX.sub("", cell))
+
+
+class Support:
+    # The registers and input ports behind a net, exactly.
+    def __init__(self, design):
+        self.design = design
+        self.memo = {}
+
+    def __call__(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        driver = self.design.driver.get(net)
+        if net.startswith("'"):
+            found = frozenset()
+        elif driver is None:
+            found = frozenset([("port", net)])
+        elif is_anchor(self.design.cells[driver[0]][0]):
+            found = frozenset([driver[0]])
+        else:
+            found = frozenset()
+            for wire in self.design.logic_inputs(driver[0]).values():
+                found |= self(wire)
+        self.memo[net] = found
+        return found
+
+
+def output_pins(design, cell):
+    return [(pin, net) for pin, net in design.cells[cell][1].items() if pin in OUTPUT_PINS]
+
+
+def word_masks(design, cells, support):
+    # For each register word, the mask that most of its gating gates read, as the value that
+    # lets the bit through, and a net that carries it or its complement.
+    patterns = design.patterns
+    full = patterns.mask
+    votes = collections.defaultdict(collections.Counter)
+    carriers = {}
+    for cell in cells:
+        master, _ = design.cells[cell]
+        inputs = list(design.logic_inputs(cell).items())
+        outputs = output_pins(design, cell)
+        if is_anchor(master) or design.is_buffer(cell) or len(inputs) != 2 or len(outputs) != 1:
+            continue
+        for (bit_pin, bit_net), (control_pin, control_net) in (inputs, inputs[::-1]):
+            bits = support(bit_net)
+            if len(bits) != 1 or not isinstance(next(iter(bits)), str):
+                continue
+            word = word_of(next(iter(bits)))
+            if any(isinstance(item, str) and word_of(item) == word for item in support(control_net)):
+                continue
+            bit = design.value(bit_net)
+            shut, through = (patterns.evaluate(master, outputs[0][0], {bit_pin: bit, control_pin: level})
+                             for level in (0, full))
+            control = design.value(control_net)
+            if shut in (0, full) and through in (bit, full & ~bit):
+                mask = control
+            elif through in (0, full) and shut in (bit, full & ~bit):
+                mask = full & ~control
+            else:
+                continue
+            votes[word][mask] += 1
+            carriers.setdefault((word, mask), control_net)
+    masks = {}
+    for word, counter in votes.items():
+        mask, count = counter.most_common(1)[0]
+        if count >= 4:
+            masks[word] = (mask, carriers[(word, mask)])
+    return masks
+
+
+class Source:
+    # A signal that a rewired pin reads: a net of the layout, a net of the new netlist, or a
+    # cell that the split adds.
+    def __init__(self, kind, value, net=None, master=None, inputs=None, output="Y"):
+        self.kind = kind
+        self.value = value
+        self.net = net
+        self.master = master
+        self.inputs = inputs or {}
+        self.output = output
+        self.name = None
+
+
+class MaskSplit:
+    def __init__(self, new, layout, ends, new_ends):
+        self.new = new
+        self.layout = layout
+        self.full = layout.patterns.mask
+        self.cells = []                  # sources of kind "cell", in the order they were made
+        self.rewires = {}                # (cell, pin) -> Source
+        self.actual = {}                 # net -> its value with the rewires made so far
+        self.target = {}
+        self.split = {}
+
+        layout_support = Support(layout)
+        self.support = layout_support
+        new_support = Support(new)
+        region = layout.cone([layout.cells[cell][1][pin] for cell, pin in ends])
+        new_region = new.cone(new_ends)
+        base_masks = word_masks(layout, region, layout_support)
+        new_masks = word_masks(new, new_region, new_support)
+        self.split = {word: new_masks[word] for word in base_masks
+                      if word in new_masks and new_masks[word][0] != base_masks[word][0]}
+        if not self.split:
+            return
+
+        # Control registers are those behind the base's masks of the split words. The target
+        # holds them at one pattern that opens every one of those masks.
+        self.control = set()
+        opened = self.full
+        for word in self.split:
+            mask, net = base_masks[word]
+            self.control |= {item for item in layout_support(net) if isinstance(item, str)}
+            opened &= mask
+        if not opened:
+            self.split = {}
+            return
+        self.opening = (opened & -opened).bit_length() - 1
+        self.data = {cell for cell, (master, _) in layout.cells.items()
+                     if is_anchor(master) and word_of(cell) in self.split}
+
+        # Mask sources: the new netlist's nets without operand bits, by value.
+        self.new_nets = {}
+        for cell in new_region:
+            for _, net in output_pins(new, cell):
+                items = new_support(net)
+                if not any(isinstance(item, str) and word_of(item) in self.split for item in items):
+                    self.new_nets.setdefault(new.value(net), new.root(net))
+        pairs = collections.defaultdict(list)
+        for word in sorted(self.split):
+            pairs[base_masks[word][0]].append(word)
+        self.candidates = collections.defaultdict(list)   # word -> [(name, value)]
+        for words in pairs.values():
+            for word in words:
+                mask = self.split[word][0]
+                self.candidates[word] += [(("word", word), mask), (("not", word), self.full & ~mask)]
+            for first, second in zip(words, words[1:]):
+                both = self.split[first][0] & self.split[second][0]
+                either = self.split[first][0] | self.split[second][0]
+                for word in (first, second):
+                    self.candidates[word] += [
+                        (("and", first, second), both), (("nand", first, second), self.full & ~both),
+                        (("or", first, second), either), (("nor", first, second), self.full & ~either)]
+        self.sources = {}
+        self.gated = {}
+        self.base_masks = base_masks
+        self.fast_masks(new_support, new_region)
+        self.rectify(region)
+        self.regroup()
+        self.check_loops()
+
+    # FAST MASKS
+    # A new mask built from the new netlist's own gates reaches the gates some 50 ps later than
+    # the base's mask, and the segment's operand paths have less than that to spare. Each new
+    # mask is therefore made as the base's mask or an extra term, mask | (terms & new register),
+    # in one AO cell whose terms are control nets of the layout (a decode of the half width and
+    # the room of one side), so that the base's mask path gains one cell.
+    def fast_masks(self, new_support, new_region):
+        layout = self.layout
+        full = self.full
+        self.fast = {}
+        self.control_nets = {}
+        memo = {}
+
+        def level(net):
+            # Cells from the control registers, or None for a net that reads anything else.
+            if net in memo:
+                return memo[net]
+            memo[net] = None
+            driver = layout.driver.get(net)
+            if driver is None:
+                return None
+            if driver[0] in self.control:
+                memo[net] = 0
+                return 0
+            if is_anchor(layout.cells[driver[0]][0]):
+                return None
+            found = 0
+            for wire in layout.logic_inputs(driver[0]).values():
+                below = 0 if wire.startswith("'") else level(wire)
+                if below is None:
+                    return None
+                found = max(found, below + 1)
+            memo[net] = found
+            return found
+
+        seen = set()
+        stack = [net for cell in self.control for _, net in output_pins(layout, cell)]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for cell, _ in layout.loads.get(net, []):
+                if not is_anchor(layout.cells[cell][0]):
+                    stack.extend(output for _, output in output_pins(layout, cell))
+        levels = {net: level(net) for net in seen}
+        levels = {net: found for net, found in levels.items() if found is not None}
+        # Only nets at the head of a buffer tree serve as sources, since a net inside a tree may
+        # lie below a buffer whose input the split moves, which would close a loop.
+        for net, level in sorted(levels.items(), key=lambda item: (item[1], item[0])):
+            driver = layout.driver[net][0]
+            if not layout.is_buffer(driver) and function(layout.cells[driver][0]) != "INV":
+                self.control_nets.setdefault(layout.value(net), net)
+
+        registers = self.layout.anchors()
+        added = {cell for cell, (master, _) in self.new.cells.items()
+                 if is_anchor(master) and register_key(cell) not in registers}
+        new_terms = {}
+        for cell in new_region:
+            for _, net in output_pins(self.new, cell):
+                items = new_support(net)
+                if items and all(item in added for item in items):
+                    new_terms.setdefault(self.new.value(net), self.new.root(net))
+        for cell in added:
+            for _, net in output_pins(self.new, cell):
+                new_terms.setdefault(self.new.value(net), net)
+
+        # Terms are control nets of the layout, or one new gate on the control registers' outputs.
+        terms = [(level, 0, ("net", net), layout.value(net)) for net, level in levels.items()
+                 if level <= 3 and not layout.is_buffer(layout.driver[net][0])]
+        literals = sorted(net for net, level in levels.items() if level == 0)
+        evaluate = layout.patterns.evaluate
+        for count, kinds in ((2, ("AND2x2", "NAND2x1", "NOR2x1")), (3, ("AND3x1",))):
+            for chosen in itertools.combinations(literals, count):
+                inputs = dict(zip(("A", "B", "C"), chosen))
+                for kind in kinds:
+                    master = kind + "_ASAP7_75t_L"
+                    value = evaluate(master, "Y", {pin: layout.value(net) for pin, net in inputs.items()})
+                    terms.append((1, 1, ("gate", master, tuple(sorted(inputs.items()))), value))
+        terms.sort(key=lambda term: (term[0], term[1], repr(term[2])))
+        made = {}
+
+        def term_source(term):
+            if term[0] == "net":
+                return Source("layout", layout.value(term[1]), net=term[1])
+            if term not in made:
+                inputs = {pin: Source("layout", layout.value(net), net=net) for pin, net in term[2]}
+                value = evaluate(term[1], "Y", {pin: source.value for pin, source in inputs.items()})
+                made[term] = self.new_cell(term[1], inputs, value)
+            return made[term]
+
+        for word, (mask, _) in sorted(self.split.items()):
+            base = self.base_masks[word][0]
+            if base not in self.control_nets:
+                continue
+            best = None
+            extra = mask & ~base
+            for term_value, term_net in sorted(new_terms.items(), key=lambda item: item[1]):
+                if extra & ~term_value:
+                    continue
+                covering = [term for term in terms if not extra & ~term[3]]
+                for count in (1, 2):
+                    for chosen in itertools.combinations(covering, count):
+                        value = term_value
+                        for term in chosen:
+                            value &= term[3]
+                        if base | value != mask:
+                            continue
+                        cost = (sum(term[1] for term in chosen), max(term[0] for term in chosen), count)
+                        if best is None or cost < best[0]:
+                            best = (cost, [term[2] for term in chosen], term_net)
+                    if best is not None:
+                        break
+            if best is None:
+                continue
+            _, chosen, term_net = best
+            self.fast[word] = ([term_source(term) for term in chosen],
+                               Source("new", self.new.value(term_net), net=term_net),
+                               Source("layout", base, net=self.control_nets[base]))
+
+    # TARGET VALUES
+    def leaf(self, cell, pin):
+        value = self.layout.patterns.leaf((register_key(cell), pin))
+        if cell in self.control:
+            return self.full if value >> self.opening & 1 else 0
+        if cell in self.data:
+            mask = self.split[word_of(cell)][0]
+            return value | (self.full & ~mask) if pin == "QN" else value & mask
+        return value
+
+    def target_value(self, net):
+        if net in self.target:
+            return self.target[net]
+        layout = self.layout
+        driver = layout.driver.get(net)
+        if driver is None or net.startswith("'"):
+            value = layout.value(net)
+        elif is_anchor(layout.cells[driver[0]][0]):
+            value = self.leaf(*driver)
+        else:
+            master, pins = layout.cells[driver[0]]
+            inputs = {pin: self.target_value(wire) for pin, wire in pins.items()
+                      if pin not in OUTPUT_PINS}
+            value = layout.patterns.evaluate(master, driver[1], inputs)
+        self.target[net] = value
+        return value
+
+    def value(self, net):
+        return self.actual.get(net, self.layout.value(net))
+
+    # NET KINDS
+    def kind(self, net):
+        items = self.support(net)
+        data = any(item in self.data for item in items)
+        control = any(item in self.control for item in items)
+        if data:
+            return "masked" if control else "raw"
+        return "control" if control else "other"
+
+    def words(self, net):
+        return sorted({word_of(item) for item in self.support(net) if item in self.data})
+
+    # SOURCES
+    def new_cell(self, master, inputs, value, output="Y"):
+        source = Source("cell", value, master=master, inputs=inputs, output=output)
+        self.cells.append(source)
+        return source
+
+    def source(self, name):
+        if name in self.sources:
+            return self.sources[name]
+        full = self.full
+        operation = name[0]
+        if operation == "word":
+            value = self.split[name[1]][0]
+        elif operation == "not":
+            value = full & ~self.split[name[1]][0]
+        elif operation in ("and", "nand"):
+            value = self.split[name[1]][0] & self.split[name[2]][0]
+        else:
+            value = self.split[name[1]][0] | self.split[name[2]][0]
+        if operation in ("nand", "nor"):
+            value = full & ~value
+        if value in self.control_nets:
+            found = Source("layout", value, net=self.control_nets[value])
+        elif operation == "word" and name[1] in self.fast:
+            terms, new_term, base = self.fast[name[1]]
+            pins = dict(zip(("A1", "A2", "A3"), terms + [new_term]))
+            pins["B"] = base
+            found = self.new_cell(SPLIT_CELLS["AO21" if len(terms) == 1 else "AO31"], pins, value)
+        elif operation == "not" and name[1] in self.fast and len(self.fast[name[1]][0]) == 1:
+            terms, new_term, base = self.fast[name[1]]
+            found = self.new_cell(SPLIT_CELLS["AOI21"], {"A1": terms[0], "A2": new_term, "B": base},
+                                  value)
+        elif operation == "not" and name[1] in self.fast:
+            found = self.new_cell(SPLIT_CELLS["INV"], {"A": self.source(("word", name[1]))}, value)
+        elif operation in ("and", "nand", "or", "nor") and all(word in self.fast for word in name[1:]):
+            sense = "word" if operation in ("and", "or") else "not"
+            kind = "AND" if operation in ("and", "nor") else "OR"
+            found = self.new_cell(SPLIT_CELLS[kind], {"A": self.source((sense, name[1])),
+                                                      "B": self.source((sense, name[2]))}, value)
+        elif value in self.new_nets:
+            found = Source("new", value, net=self.new_nets[value])
+        elif operation == "word":
+            found = self.new_cell(SPLIT_CELLS["INV"], {"A": self.source(("not", name[1]))}, value)
+        elif operation == "not":
+            found = self.new_cell(SPLIT_CELLS["INV"], {"A": self.source(("word", name[1]))}, value)
+        elif operation in ("and", "nor"):
+            sense = "word" if operation == "and" else "not"
+            found = self.new_cell(SPLIT_CELLS["AND"], {"A": self.source((sense, name[1])),
+                                                       "B": self.source((sense, name[2]))}, value)
+        else:
+            sense = "word" if operation == "or" else "not"
+            found = self.new_cell(SPLIT_CELLS["OR"], {"A": self.source((sense, name[1])),
+                                                      "B": self.source((sense, name[2]))}, value)
+        self.sources[name] = found
+        return found
+
+    def gated_source(self, net, build):
+        # A source of the net's target value for a raw operand net: a gate of the layout that
+        # already carries it, or a new gate on the bit, or a copy of the net's driver on gated
+        # inputs. With build False it only counts the cells it would add.
+        target = self.target_value(net)
+        if target in self.gated:
+            return self.gated[target], 0
+        layout = self.layout
+        items = self.support(net)
+        evaluate = layout.patterns.evaluate
+        actual = self.value(net)
+        if len(items) == 1:
+            word = word_of(next(iter(items)))
+            for operation, sense in (("AND", "word"), ("OR", "not")):
+                mask = self.source((sense, word)) if build else None
+                mask_value = self.split[word][0] if sense == "word" else self.full & ~self.split[word][0]
+                value = actual & mask_value if operation == "AND" else actual | mask_value
+                if value == target:
+                    if not build:
+                        return None, 1
+                    found = self.new_cell(SPLIT_CELLS[operation],
+                                          {"A": Source("layout", actual, net=net), "B": mask}, target)
+                    self.gated[target] = found
+                    return found, 1
+            return None, None
+        driver = layout.driver.get(net)
+        if driver is None or is_anchor(layout.cells[driver[0]][0]) or layout.is_buffer(driver[0]):
+            return None, None
+        master, pins = layout.cells[driver[0]]
+        inputs = {}
+        values = {}
+        cost = 1
+        for pin, wire in layout.logic_inputs(driver[0]).items():
+            if self.kind(wire) == "raw":
+                found, added = self.gated_source(wire, build)
+                if added is None:
+                    return None, None
+                cost += added
+                inputs[pin] = found
+                values[pin] = self.target_value(wire)
+            else:
+                inputs[pin] = Source("layout", self.value(wire), net=wire)
+                values[pin] = self.value(wire)
+        if evaluate(master, driver[1], values) != target:
+            return None, None
+        if not build:
+            return None, cost
+        found = self.new_cell(master, inputs, target, output=driver[1])
+        self.gated[target] = found
+        return found, cost
+
+    # RECTIFICATION
+    def solve(self, cell, values, outputs, mask_pins, names):
+        # The first choice of new masks for the gate's mask inputs that gives every output its
+        # target value, fewest pins first.
+        evaluate = self.layout.patterns.evaluate
+        master = self.layout.cells[cell][0]
+
+        def fits(trial):
+            return all(evaluate(master, pin, trial) == self.target_value(net) for pin, net in outputs)
+
+        if fits(values):
+            return {}
+        options = [(name, self.source_value(name)) for name in names]
+        for count in range(1, len(mask_pins) + 1):
+            for chosen in itertools.combinations(mask_pins, count):
+                for picks in itertools.product(options, repeat=count):
+                    trial = dict(values)
+                    trial.update({pin: value for pin, (_, value) in zip(chosen, picks)})
+                    if fits(trial):
+                        return {pin: name for pin, (name, _) in zip(chosen, picks)}
+        return None
+
+    def source_value(self, name):
+        full = self.full
+        operation = name[0]
+        if operation in ("word", "not"):
+            value = self.split[name[1]][0]
+        elif operation in ("and", "nand"):
+            value = self.split[name[1]][0] & self.split[name[2]][0]
+        else:
+            value = self.split[name[1]][0] | self.split[name[2]][0]
+        return full & ~value if operation in ("not", "nand", "nor") else value
+
+    def rectify(self, region):
+        layout = self.layout
+        order = []
+        seen = set()
+
+        def visit(cell):
+            stack = [(cell, False)]
+            while stack:
+                current, done = stack.pop()
+                if done:
+                    order.append(current)
+                    continue
+                if current in seen:
+                    continue
+                seen.add(current)
+                stack.append((current, True))
+                for wire in layout.logic_inputs(current).values():
+                    driver = layout.driver.get(wire)
+                    if driver and driver[0] in region and driver[0] not in seen:
+                        stack.append((driver[0], False))
+
+        for cell in sorted(region):
+            visit(cell)
+        gates = [cell for cell in order if not is_anchor(layout.cells[cell][0])
+                 and any(self.kind(net) == "masked" for _, net in output_pins(layout, cell))]
+        # Gates on raw bits and masks alone go first, so that their outputs serve as the gated
+        # bits of the gates behind them.
+        first = [cell for cell in gates
+                 if all(self.kind(net) != "masked" for net in layout.logic_inputs(cell).values())]
+        rest = [cell for cell in gates if cell not in set(first)]
+        self.unsolved = []
+        for cell in first + rest:
+            self.fix(cell, index=cell in first)
+
+    def check_loops(self):
+        # A rewired pin may not read a net of the layout that its own cell drives, through any
+        # path of the layout.
+        layout = self.layout
+        cones = {}
+
+        def layout_nets(source, found):
+            if source.kind == "layout":
+                found.add(source.net)
+            for feed in source.inputs.values():
+                layout_nets(feed, found)
+            return found
+
+        for (cell, pin), source in self.rewires.items():
+            for net in layout_nets(source, set()):
+                if net not in cones:
+                    cones[net] = layout.cone([net])
+                if cell in cones[net]:
+                    raise ChainError(f"the split would close a loop through {cell} {pin}")
+
+    # BUFFER TREES
+    # A mask net of the base reaches its gates through a tree of buffers and inverters. Where a
+    # whole branch of it needs the same new mask, the branch's first buffer is moved instead of
+    # its gates, which keeps the new masks' loads few and the base's buffers in use. The choice
+    # per branch takes the fewest moved pins.
+    def regroup(self):
+        layout = self.layout
+        names = {}
+        for name, source in self.sources.items():
+            names[id(source)] = name
+        wanted = {}
+        for place, source in self.rewires.items():
+            if id(source) in names:
+                wanted[place] = names[id(source)]
+        if not wanted:
+            return
+
+        def inverts(cell):
+            return function(layout.cells[cell][0]) == "INV"
+
+        def passes(cell):
+            return layout.is_buffer(cell) or inverts(cell)
+
+        def root(net):
+            while net in layout.driver and passes(layout.driver[net][0]):
+                net = layout.cells[layout.driver[net][0]][1]["A"]
+            return net
+
+        trees = collections.defaultdict(set)
+        for cell, pin in wanted:
+            trees[root(layout.cells[cell][1][pin])].add((cell, pin))
+        ports = set(layout.outputs.values())
+        moves = {}
+        tops = {}
+
+        def complement(name):
+            if name == "base":
+                return "base"
+            flipped = {"word": "not", "not": "word", "and": "nand", "nand": "and",
+                       "or": "nor", "nor": "or"}[name[0]]
+            return (flipped,) + name[1:]
+
+        for top in trees:
+            values = sorted({name for name in wanted.values()}, key=repr)
+            memo = {}
+
+            def cost(net, value, inverted):
+                # Moved pins under the net when it carries the value ("base" is the net's own).
+                key = (net, value, inverted)
+                if key in memo:
+                    return memo[key]
+                total = 0 if net not in ports or value == "base" else len(layout.loads) + 1
+                for cell, pin in layout.loads.get(net, []):
+                    if passes(cell) and (cell, pin) not in self.rewires:
+                        output = layout.cells[cell][1]["Y"]
+                        flip = inverts(cell)
+                        below = complement(value) if flip else value
+                        keep = cost(output, below, inverted ^ flip)
+                        move = 1 + min(cost(output, other, inverted ^ flip) for other in values)
+                        total += min(keep, move)
+                    else:
+                        need = wanted.get((cell, pin))
+                        if need is None and (cell, pin) in self.rewires:
+                            total += 0
+                        elif need is None:
+                            total += 0 if value == "base" else len(layout.loads) + 1
+                        else:
+                            total += 0 if value == need else 1
+                memo[key] = total
+                return total
+
+            def assign(net, value, inverted):
+                for cell, pin in layout.loads.get(net, []):
+                    if passes(cell) and (cell, pin) not in self.rewires:
+                        output = layout.cells[cell][1]["Y"]
+                        flip = inverts(cell)
+                        below = complement(value) if flip else value
+                        keep = cost(output, below, inverted ^ flip)
+                        best = min(values, key=lambda other: (cost(output, other, inverted ^ flip),
+                                                              repr(other)))
+                        if 1 + cost(output, best, inverted ^ flip) < keep:
+                            moves[(cell, pin)] = complement(best) if flip else best
+                            assign(output, best, inverted ^ flip)
+                        else:
+                            assign(output, below, inverted ^ flip)
+                    elif (cell, pin) in wanted and wanted[(cell, pin)] != value:
+                        moves[(cell, pin)] = wanted[(cell, pin)]
+
+            assign(top, "base", False)
+            tops.update({place: top for place in moves if place not in tops})
+        for place in wanted:
+            del self.rewires[place]
+
+        # A moved pin below the first level takes a copy of the base's branch above it, buffer
+        # for buffer, fed by the new mask. The copy has the base branch's drive and depth, where
+        # buffers that the repair grew from nothing came out some 200 ps slower on the operand
+        # paths.
+        shadows = {}
+
+        def shadow(net, top, value):
+            if net == top:
+                return self.source(value)
+            key = (net, value)
+            if key not in shadows:
+                cell = layout.driver[net][0]
+                parent = shadow(layout.cells[cell][1]["A"], top, value)
+                master = layout.cells[cell][0]
+                output = layout.patterns.evaluate(master, "Y", {"A": parent.value})
+                shadows[key] = self.new_cell(master, {"A": parent}, output)
+            return shadows[key]
+
+        def parity(net, top):
+            flips = False
+            while net != top:
+                cell = layout.driver[net][0]
+                flips ^= inverts(cell)
+                net = layout.cells[cell][1]["A"]
+            return flips
+
+        for place, name in sorted(moves.items(), key=repr):
+            net = layout.cells[place[0]][1][place[1]]
+            top = tops[place]
+            value = complement(name) if parity(net, top) else name
+            self.rewires[place] = shadow(net, top, value)
+
+    def fix(self, cell, index):
+        layout = self.layout
+        evaluate = layout.patterns.evaluate
+        master = layout.cells[cell][0]
+        inputs = layout.logic_inputs(cell)
+        outputs = output_pins(layout, cell)
+        values = {pin: self.value(net) for pin, net in inputs.items()}
+        mask_pins = [pin for pin, net in inputs.items() if self.kind(net) == "control"]
+        words = sorted({word for _, net in outputs for word in self.words(net)})
+        names = []
+        for word in words:
+            names += [name for name, _ in self.candidates[word] if name not in names]
+        choice = self.solve(cell, values, outputs, mask_pins, names)
+        gated = {}
+        if choice is None:
+            raw = [pin for pin, net in inputs.items()
+                   if self.kind(net) == "raw" and values[pin] != self.target_value(net)]
+            best = None
+            for count in range(1, len(raw) + 1):
+                for chosen in itertools.combinations(raw, count):
+                    costs = [self.gated_source(inputs[pin], build=False)[1] for pin in chosen]
+                    if None in costs or best is not None and sum(costs) >= best[0]:
+                        continue
+                    trial = dict(values)
+                    trial.update({pin: self.target_value(inputs[pin]) for pin in chosen})
+                    found = self.solve(cell, trial, outputs, mask_pins, names)
+                    if found is not None:
+                        best = (sum(costs), chosen, found)
+            if best is None:
+                self.unsolved.append(cell)
+                for pin, net in outputs:
+                    self.actual[net] = evaluate(master, pin, values)
+                return
+            _, chosen, choice = best
+            for pin in chosen:
+                gated[pin], _ = self.gated_source(inputs[pin], build=True)
+        for pin, name in choice.items():
+            self.rewires[(cell, pin)] = self.source(name)
+            values[pin] = self.sources[name].value
+        for pin, source in gated.items():
+            self.rewires[(cell, pin)] = source
+            values[pin] = source.value
+        for pin, net in outputs:
+            self.actual[net] = evaluate(master, pin, values)
+            if index and len(self.words(net)) == 1 and self.actual[net] == self.target_value(net):
+                self.gated.setdefault(self.actual[net], Source("layout", self.actual[net], net=net))
+
+
+def split_reference(patch, source, scope):
+    layout = patch.layout
+    if source.kind == "layout":
+        if source.net in layout.inputs:
+            return ["port", source.net]
+        cell, pin = layout.driver[source.net]
+        return ["pin", layout.odb_names[cell], pin]
+    if source.kind == "new":
+        return patch.reference(source.net)
+    if source.name is None:
+        source.name = f"{scope}.split_{len(patch.cells)}" if scope else f"split_{len(patch.cells)}"
+        patch.cells[source.name] = None
+        listed = [(source.output, ["new", patch.name(source.name + "_y")])]
+        for pin, feed in sorted(source.inputs.items()):
+            listed.append((pin, split_reference(patch, feed, scope)))
+        patch.cells[source.name] = (source.master, listed)
+        # Cones copied later, such as the taps count, take these masks too.
+        support = 0
+        for feed in source.inputs.values():
+            if feed.kind == "cell":
+                support |= feed.support
+            elif feed.kind == "layout":
+                support |= layout.support(feed.net)
+            else:
+                support |= patch.new.support(feed.net)
+        source.support = support
+        patch.copies.setdefault((source.value, support), ["new", patch.name(source.name + "_y")])
+    return ["new", patch.name(source.name + "_y")]
+
+
 def clock_peers(new, layout, flop):
     # Registers of the layout that share the new flop's clock in the new netlist.
     clock = new.cells[flop][1]["CLK"]
@@ -431,11 +1179,16 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns a net")
     parser.add_argument("--limit", type=int, help="most cells that the patch may add")
+    parser.add_argument("--control", nargs="+", default=[],
+                        help="registers whose combinations all patterns cover, found by a first pass")
     args = parser.parse_args()
 
     sys.setrecursionlimit(100000)
     try:
-        patterns = Patterns(args.patterns, args.liberty)
+        count = args.patterns
+        if args.control:
+            count = max(count, 64 << len(args.control))
+        patterns = Patterns(count, args.liberty, args.control)
         old = Design(args.old, patterns)
         new = Design(args.new, patterns)
         layout = Design(args.layout, patterns)
@@ -481,7 +1234,19 @@ def main():
     layout_ends = values(layout)
     layout_nets = layout.endpoints()
     sources = {}
-    for _ in range(8):
+    split = MaskSplit(new, layout, ends, [new_nets[end] for end in changed])
+    # A split is worked out again on patterns that cover every combination of its control
+    # registers and the new ones. On random patterns alone it gave a pre-adder carry of the
+    # segment the right side's mask where it was wrong for a right tap with its low 13 bits
+    # clear, which sign-off's equivalence check found.
+    if split.split and not args.control:
+        keys = sorted({register_key(cell) for cell in split.control} | {
+            register_key(cell) for cell, (master, _) in new.cells.items()
+            if is_anchor(master) and register_key(cell) not in registers})
+        print(f"eco_patch: again with every combination of {len(keys)} control registers")
+        sys.stdout.flush()
+        os.execv(sys.executable, [sys.executable] + sys.argv + ["--control"] + keys)
+    for _ in range(0 if split.split else 8):
         found = {place: net for place, net in new_sources(new, layout, ends).items()
                  if place not in sources}
         if not found:
@@ -501,14 +1266,23 @@ def main():
         else:
             sources = {}
     layout.overrides = {place: new.value(net) for place, net in sources.items()}
+    layout.overrides.update({place: source.value for place, source in split.rewires.items()})
     layout.memo = {}
     patched_ends = values(layout)
+    broken = [end for end, value in patched_ends.items()
+              if end not in changed and value != layout_ends[end]]
+    if broken:
+        print(f"eco_patch: the new sources change {broken[0][0]} {broken[0][1]}", file=sys.stderr)
+        return 1
 
     # CONES
     patch = Patch(new, layout, layout_index(layout), args.prefix)
     rewired = []
     for (cell, pin), net in sorted(sources.items()):
         rewired.append((layout.odb_names[cell], pin, patch.reference(net)))
+    for (cell, pin), source in sorted(split.rewires.items()):
+        rewired.append((layout.odb_names[cell], pin, split_reference(patch, source, unit(cell))))
+    split_cells = len(patch.cells)
     copied = 0
     for key, pin in changed:
         if key not in registers:
@@ -540,6 +1314,10 @@ def main():
     # SUMMARY
     units = collections.Counter(unit(cell) or "(top)" for cell in patch.cells)
     print(f"eco_patch: {len(changed)} endpoints changed, {len(removed)} registers removed")
+    if split.split:
+        print(f"eco_patch: mask split of {len(split.split)} words ({', '.join(sorted(split.split))}): "
+              f"{len(split.rewires)} pins rewired, {split_cells} cells, "
+              f"{len(split.unsolved)} gates left to the cones")
     print(f"eco_patch: {len(patch.cells)} cells and {len(patch.flops)} flops to add, "
           f"{len(rewired)} pins to rewire: {len(sources)} new sources, {copied} new cones")
     for name, count in sorted(units.items()):

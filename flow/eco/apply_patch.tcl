@@ -261,19 +261,7 @@ if { [llength $unplaced] > 0 } {
 # tree, and from the driver itself only where the net has no buffer. On the tracker, a read
 # multiplexer hung on a register output that the repair had buffered made that register's
 # multiplier path 60 ps slower.
-proc patch_tree { net } {
-  while { 1 } {
-    set driver "NULL"
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+proc patch_tree_below { net } {
   set tree [list $net]
   for { set index 0 } { $index < [llength $tree] } { incr index } {
     foreach iterm [[lindex $tree $index] getITerms] {
@@ -289,10 +277,31 @@ proc patch_tree { net } {
   return $tree
 }
 
+proc patch_tree { net } {
+  while { 1 } {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  # A tree that the patch builds keeps its branches as they are.
+  if { $driver != "NULL" && [dict exists $::eco_new_names [[$driver getInst] getName]] } {
+    return [list $net]
+  }
+  return [patch_tree_below $net]
+}
+
 set new_names [dict create]
 foreach name $::eco_new_cells {
   dict set new_names $name 1
 }
+set ::eco_new_names $new_names
 foreach name $::eco_new_cells {
   set inst [$block findInst $name]
   foreach iterm [$inst getITerms] {
@@ -306,7 +315,20 @@ foreach name $::eco_new_cells {
     if { [llength $tree] > 1 } {
       set tree [lrange $tree 1 end]
     }
+    # A branch below the cell itself, as where the patch copies a buffer tree, would close a
+    # loop.
+    set below [dict create]
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        foreach branch [patch_tree_below [$output getNet]] {
+          dict set below [$branch getName] 1
+        }
+      }
+    }
     foreach candidate $tree {
+      if { [dict exists $below [$candidate getName]] } {
+        continue
+      }
       foreach other [$candidate getITerms] {
         if { [$other isOutputSignal] && ![dict exists $new_names [[$other getInst] getName]] } {
           set distance [patch_distance $inst [$other getInst]]
@@ -426,7 +448,13 @@ foreach net [$block getNets] {
   }
 }
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+if { [info exists ::eco_repair_buffers] && !$::eco_repair_buffers } {
+  repair_design
+  repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp \
+    -skip_buffering
+} else {
+  repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }
@@ -440,6 +468,9 @@ foreach net $held_nets {
 set hold_pins {}
 foreach name $::eco_new_cells {
   set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    continue
+  }
   if { [string match SDFH* [[$inst getMaster] getName]] } {
     lappend hold_pins "$name/D" "$name/SI"
     set output [[$inst findITerm QN] getNet]
@@ -496,6 +527,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Worst path after the repair
+report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
 if { [info exists ::env(ECO_CELL_LIMIT)] && [llength $::eco_new_cells] > $::env(ECO_CELL_LIMIT) } {
   utl::error FLW 973 "Patch: [llength $::eco_new_cells] cells added, over the limit of $::env(ECO_CELL_LIMIT)."
 }

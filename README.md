@@ -27,14 +27,14 @@ minutes (run record Clean sign-off of A0). Setup and hold are the sign-off
 command's, with extracted parasitics at the slow (SS), typical and fast (FF)
 corners in both modes. B0's figures come from the tracker's layout ECO and
 whole sign-off run on R14's routed tracker, which equals R15's (run B0-2,
-commit 237bcf0), from the segment's ECO in the work tree of this commit (run
+commit c5c5295), from the segment's ECO on R15's routed segment (run
 record B0 layout ECOs on the routed partitions) and from the B0 benches
 (commit 5a56a76). The runs are described in `runs/`.
 
 | Target | Specification | A0, measured (R15) | B0, measured (run) |
 |---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +62.9 ps | tracker +12.7 ps (B0-2); segment -38.7 ps (miss); top not run |
-| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +4.3 ps | tracker +6.3 ps (B0-2); segment +4.8 ps |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +62.9 ps | tracker +12.7 ps (B0-2); segment -74.8 ps by the flow's report (miss); top not run |
+| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +4.3 ps | tracker +6.3 ps (B0-2); segment +6.8 ps by the flow's report |
 | Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +4.34 ps (FF), +19.84 ps (SS); pass (`make flat-timing`) | not run |
 | Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
 | Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 539 ps; largest port register offset 34.5 ps (top) | tree frozen |
@@ -55,7 +55,7 @@ record B0 layout ECOs on the routed partitions) and from the B0 benches
 | Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
 | Equivalence of the final netlist | proved | every level (sign-off) | tracker proved by the equivalence checker, sign-off's equiv undecided on 2 registers (tool row); segment not proved |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 116 added, 0 moved (B0-2); segment 363 added, 0 moved |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 116 added, 0 moved (B0-2); segment 344 added, no A0 cell moved |
 
 ### Cells: estimates against measured
 
@@ -133,9 +133,10 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   the A0 cells that the ECO keeps. The equivalence checker proves the netlist
   equal to B0's RTL (`make equiv-b0-ce_tracker`). The row in
   `signoff/pending` is marked as a fault of the sign-off command.
-* B0's segment: the ECO (`make eco-b0-ce_segment`) now fits in 363 cells
-  with no A0 cell moved, but misses setup at SS by 38.7 ps at sign-off, and
-  its equivalence is not proved (run record B0 layout ECOs on the routed
+* B0's segment: the ECO (`make eco-b0-ce_segment`) now fits in 344 cells
+  with A0's cells locked, but misses setup at SS by 74.8 ps in the flow's
+  report (38.7 ps at a scratch sign-off of an earlier variant), and its
+  equivalence is not proved (run record B0 layout ECOs on the routed
   partitions).
 * B0's top (`signoff/wismar_ce-b0.toml`), `make signoff-b0`, the B0 project
   scripts and B0's hand-off have not run whole, since they need the segment.
