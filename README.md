@@ -106,8 +106,8 @@ Closed:
 * The equivalence job runs with the reference's unknowns free, after the RTL
   change named in the plan's section RTL freeze; surviving mutants got better
   tests (run record Mutant survivors); `make ci` runs its parts side by side
-  (about 21 minutes in a clean clone of commit 237bcf0 with an empty `HOME`,
-  on a loaded machine); every row of the runs table gives its figures.
+  (630 s in a clean clone of commit 9674dc5 with an empty `HOME`, on an
+  otherwise idle machine); every row of the runs table gives its figures.
 * B0: the specification of both ECOs (plan and interface document, section
   B0 stepping), the reference model's revision setting, 19 B0 cases, the RTL
   and testbench patches in `eco/b0/` (`make b0-sources`), and benches that
