@@ -20,6 +20,7 @@ PHYSICAL = re.compile(r"FILLER\w*|TAPCELL\w*|DECAP\w*")
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 OUTPUT_PINS |= {f"rd_out[{bit}]" for bit in range(128)}  # the banks' read data
 CLOCK_PINS = {"CLK", "clk"}
+FRACTIONAL = re.compile(r"x(p\d+|1p\d+)(?=_ASAP7)")
 BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 
 
@@ -443,6 +444,11 @@ def new_sources(new, layout, ends):
 SPLIT_CELLS = {"AND": "AND2x2_ASAP7_75t_L", "OR": "OR2x2_ASAP7_75t_L", "INV": "INVx2_ASAP7_75t_L",
                "AO21": "AO21x2_ASAP7_75t_L", "AO31": "AO31x2_ASAP7_75t_L",
                "AOI21": "AOI21x1_ASAP7_75t_L"}
+COPY_CELLS = {"AND2": "AND2x2_ASAP7_75t_L", "OR2": "OR2x2_ASAP7_75t_L", "AND3": "AND3x1_ASAP7_75t_L",
+              "AO21": "AO21x2_ASAP7_75t_L", "OA21": "OA21x2_ASAP7_75t_L",
+              "AO31": "AO31x2_ASAP7_75t_L", "AND4": "AND4x1_ASAP7_75t_L"}
+COMPLEMENT_CELLS = {"AND2": "NAND2x1", "AND3": "NAND3x2", "OR2": "NOR2x1", "OR3": "NOR3x1",
+                    "OA21": "OAI21x1", "AO21": "AOI21x1"}
 
 
 def word_of(cell):
@@ -544,6 +550,7 @@ class MaskSplit:
         layout_support = Support(layout)
         self.support = layout_support
         new_support = Support(new)
+        self.new_support = new_support
         region = layout.cone([layout.cells[cell][1][pin] for cell, pin in ends])
         new_region = new.cone(new_ends)
         base_masks = word_masks(layout, region, layout_support)
@@ -552,6 +559,13 @@ class MaskSplit:
                       if word in new_masks and new_masks[word][0] != base_masks[word][0]}
         if not self.split:
             return
+        # Registers behind the new masks, in the new netlist.
+        self.new_control = set()
+        self.word_control = {}
+        for word in self.split:
+            items = {item for item in new_support(new_masks[word][1]) if isinstance(item, str)}
+            self.word_control[word] = {register_key(item) for item in items}
+            self.new_control |= items
 
         # Control registers are those behind the base's masks of the split words. The target
         # holds them at one pattern that opens every one of those masks.
@@ -594,6 +608,7 @@ class MaskSplit:
         self.gated = {}
         self.base_masks = base_masks
         self.fast_masks(new_support, new_region)
+        self.copy_masks()
         self.rectify(region)
         self.regroup()
         self.check_loops()
@@ -669,6 +684,8 @@ class MaskSplit:
         terms = [(level, 0, ("net", net), layout.value(net)) for net, level in levels.items()
                  if level <= 3 and not layout.is_buffer(layout.driver[net][0])]
         literals = sorted(net for net, level in levels.items() if level == 0)
+        self.literal_nets = literals
+        self.new_term_nets = new_terms
         evaluate = layout.patterns.evaluate
         for count, kinds in ((2, ("AND2x2", "NAND2x1", "NOR2x1")), (3, ("AND3x1",))):
             for chosen in itertools.combinations(literals, count):
@@ -718,6 +735,222 @@ class MaskSplit:
                                Source("new", self.new.value(term_net), net=term_net),
                                Source("layout", base, net=self.control_nets[base]))
 
+    # COPIED MASK GATES
+    # Better still, where it exists: a copy of the base's mask gate in which one input reads a
+    # new term, built only from registers that the kept inputs do not read, so that every path
+    # through the kept inputs has the base's depth. On the segment the kept inputs carry the
+    # half-width decode, whose register is clocked late and starts the slowest operand paths,
+    # and the AO form put one more cell behind it.
+    def copy_masks(self):
+        layout = self.layout
+        full = self.full
+        evaluate = layout.patterns.evaluate
+        self.copies = {}
+        self.copy_terms = {}
+        self.term_gates = {}
+        for word, (mask, _) in sorted(self.split.items()):
+            base = self.base_masks[word][0]
+            net = self.control_nets.get(base)
+            if net is None:
+                continue
+            cell, output = layout.driver[net]
+            master = layout.cells[cell][0]
+            inputs = layout.logic_inputs(cell)
+            values = {pin: layout.value(wire) for pin, wire in inputs.items()}
+            best = None
+            for pin in sorted(inputs):
+                kept = set()
+                for other, wire in inputs.items():
+                    if other != pin:
+                        kept |= self.support(wire)
+                high = evaluate(master, output, dict(values, **{pin: full}))
+                low = evaluate(master, output, dict(values, **{pin: 0}))
+                if (high ^ mask) & (low ^ mask):
+                    continue
+                must_high = ~(high ^ mask) & (low ^ mask) & full
+                must_low = ~(low ^ mask) & (high ^ mask) & full
+                literals = self.word_literals(word, kept)
+                found = self.term_for(literals, must_high, must_low)
+                if found is None:
+                    continue
+                cost, build = found
+                if best is None or cost < best[0]:
+                    best = (cost, pin, build)
+            if best is not None:
+                _, pin, build = best
+                pins = {other: Source("layout", values[other], net=wire)
+                        for other, wire in inputs.items() if other != pin}
+                self.copies[word] = (master, output, pins, pin, build)
+                continue
+
+            # Where no single input can change, the new mask is an AND of one or two nets of the
+            # base mask's cone and a new term on the other registers, the kept nets chosen to
+            # read as many of the base mask's registers as they can.
+            cone = []
+            stack = [(net, 0)]
+            while stack:
+                wire, depth = stack.pop()
+                driver = layout.driver.get(wire)
+                if driver is None or is_anchor(layout.cells[driver[0]][0]) or depth > 3:
+                    continue
+                if wire != net and wire not in cone and not layout.is_buffer(driver[0]):
+                    cone.append(wire)
+                stack.extend((above, depth + 1) for above in layout.logic_inputs(driver[0]).values())
+            choices = []
+            for size in (2, 1):
+                for kept_nets in itertools.combinations(sorted(cone), size):
+                    care = full
+                    kept = set()
+                    for wire in kept_nets:
+                        care &= layout.value(wire)
+                        kept |= self.support(wire)
+                    if mask & ~care:
+                        continue
+                    literals = self.word_literals(word, kept)
+                    found = self.term_for(literals, mask, care & ~mask)
+                    if found is not None:
+                        choices.append(((found[0][0] + 1, -len(kept)), kept_nets, found[1]))
+            if choices:
+                _, kept_nets, build = min(choices, key=lambda choice: (choice[0], choice[1]))
+                names = ("A", "B", "C")
+                pins = {names[index]: Source("layout", layout.value(wire), net=wire)
+                        for index, wire in enumerate(kept_nets)}
+                kind = "AND2x4" if len(kept_nets) == 1 else "AND3x4"
+                self.copies[word] = (kind + VT_SUFFIX.search(master).group(0), "Y", pins,
+                                     names[len(kept_nets)], build)
+
+    def word_literals(self, word, kept):
+        # Register outputs behind the word's new mask that the kept inputs do not read: of the
+        # layout, and of registers that only the new netlist has.
+        layout = self.layout
+        wanted = self.word_control[word]
+        literals = []
+        for wire in sorted(self.literal_nets):
+            driver = layout.driver[wire][0]
+            if driver not in kept and register_key(driver) in wanted:
+                literals.append((Source("layout", layout.value(wire), net=wire), 0))
+        for value, wire in sorted(self.new_term_nets.items(), key=lambda item: item[1]):
+            items = self.new_support(wire)
+            if len(items) == 1 and all(isinstance(item, str) and register_key(item) in wanted
+                                       for item in items):
+                literals.append((Source("new", value, net=wire), 0))
+        return literals
+
+    def term_for(self, literals, must_high, must_low):
+        # The cheapest term of at most two gates on the literals that is 1 on must_high and 0 on
+        # must_low: a literal, one gate, or one gate ANDed with up to three literals. It is
+        # returned as (cost, (kind, pins, value, literals)), which make_term builds.
+        def fits(value):
+            return not must_high & ~value and not value & must_low
+
+        for source, _ in literals:
+            if fits(source.value):
+                return (0, 0), (None, {"A": source}, source.value, [])
+        first = []
+        count = len(literals)
+        for i in range(count):
+            for j in range(i + 1, count):
+                x, y = literals[i][0], literals[j][0]
+                first.append((0, "AND2", {"A": x, "B": y}, x.value & y.value))
+                first.append((0, "OR2", {"A": x, "B": y}, x.value | y.value))
+                for k in range(count):
+                    if k in (i, j):
+                        continue
+                    z = literals[k][0]
+                    first.append((1, "AO21", {"A1": x, "A2": y, "B": z}, (x.value & y.value) | z.value))
+                    first.append((1, "OA21", {"A1": x, "A2": y, "B": z}, (x.value | y.value) & z.value))
+                    if k > j:
+                        first.append((1, "AND3", {"A": x, "B": y, "C": z}, x.value & y.value & z.value))
+                        for m in range(count):
+                            if m in (i, j, k):
+                                continue
+                            w = literals[m][0]
+                            first.append((2, "AO31", {"A1": x, "A2": y, "A3": z, "B": w},
+                                          (x.value & y.value & z.value) | w.value))
+        first.sort(key=lambda item: item[0])
+        for _, kind, pins, value in first:
+            if fits(value):
+                return (1, 1), (kind, pins, value, [])
+        for size in (1, 2, 3):
+            for _, kind, pins, value in first:
+                if value & must_high != must_high:
+                    continue
+                for chosen in itertools.combinations(range(count), size):
+                    extra = [literals[index][0] for index in chosen]
+                    total = value
+                    for source in extra:
+                        total &= source.value
+                    if fits(total):
+                        return (2, 2), (kind, pins, value, extra)
+        return None
+
+    def make_term(self, spec, inverted=False, kept=None):
+        # The term's cells. With kept pins, the term joins them in one AND (or NAND) of up to
+        # four inputs where it can, so that the gate and its literals add no level.
+        kind, pins, value, extra = spec
+        if kind is None:
+            gate = pins["A"]
+        else:
+            key = (kind,) + tuple((pin, source.kind, source.net if source.net else id(source))
+                                  for pin, source in sorted(pins.items()))
+            if key not in self.term_gates:
+                self.term_gates[key] = self.new_cell(COPY_CELLS[kind], pins, value)
+            gate = self.term_gates[key]
+        inputs = list((kept or {}).values()) + [gate] + extra
+        total = value
+        for source in extra:
+            total &= source.value
+        if kept is not None and len(inputs) <= (3 if inverted else 4):
+            out = total
+            for source in kept.values():
+                out &= source.value
+            master = ("NAND" if inverted else "AND") + f"{len(inputs)}" + ("x2" if not inverted else
+                                                                          "x1" if len(inputs) == 2 else "x2")
+            pins = dict(zip(("A", "B", "C", "D"), inputs))
+            return self.new_cell(master + "_ASAP7_75t_SL", pins, self.full & ~out if inverted else out)
+        if not extra:
+            return gate
+        names = ("A", "B", "C", "D")
+        return self.new_cell(COPY_CELLS[f"AND{len(extra) + 1}"], dict(zip(names, [gate] + extra)), total)
+
+    def copied_mask(self, word, inverted):
+        master, output, pins, pin, spec = self.copies[word]
+        value = self.split[word][0]
+        flat = function(master) in ("AND2", "AND3") and set(pins) | {pin} <= {"A", "B", "C"}
+        key = ("copy", word, inverted)
+        if key in self.sources:
+            return self.sources[key]
+        if flat and spec[3] and len(pins) + 1 + len(spec[3]) <= (3 if inverted else 4):
+            found = self.make_term(spec, inverted, kept=pins)
+        elif (not inverted and function(master) == "AND2" and spec[0] == "OA21" and not spec[3]):
+            # ((A1 | A2) & B) & C in one cell.
+            term = spec[1]
+            found = self.new_cell("OA211x2" + VT_SUFFIX.search(master).group(0),
+                                  {"A1": term["A1"], "A2": term["A2"], "B": term["B"],
+                                   "C": next(iter(pins.values()))}, value, output=output)
+        elif (not inverted and function(master) == "OA21" and pin == "B" and spec[0] == "OA21"
+              and not spec[3]):
+            # (A1 | A2) & ((B1 | B2) & C) in one cell.
+            term = spec[1]
+            found = self.new_cell("OA221x2" + VT_SUFFIX.search(master).group(0),
+                                  {"A1": pins["A1"], "A2": pins["A2"], "B1": term["A1"],
+                                   "B2": term["A2"], "C": term["B"]}, value, output=output)
+        else:
+            if word not in self.copy_terms:
+                self.copy_terms[word] = self.make_term(spec)
+            term = self.copy_terms[word]
+            complement = COMPLEMENT_CELLS.get(function(master))
+            if not inverted:
+                found = self.new_cell(master, dict(pins, **{pin: term}), value, output=output)
+            elif complement is None:
+                found = self.new_cell(SPLIT_CELLS["INV"], {"A": self.copied_mask(word, False)},
+                                      self.full & ~value)
+            else:
+                found = self.new_cell(complement + VT_SUFFIX.search(master).group(0),
+                                      dict(pins, **{pin: term}), self.full & ~value)
+        self.sources[key] = found
+        return found
+
     # TARGET VALUES
     def leaf(self, cell, pin):
         value = self.layout.patterns.leaf((register_key(cell), pin))
@@ -762,6 +995,14 @@ class MaskSplit:
 
     # SOURCES
     def new_cell(self, master, inputs, value, output="Y"):
+        # The partitions bar fractional-drive cells, which a copy of a base gate can bring: the
+        # copy takes the smallest whole drive of its kind.
+        if FRACTIONAL.search(master):
+            for size in ("x1", "x2"):
+                whole = FRACTIONAL.sub(size, master)
+                if (whole, output) in self.layout.patterns.functions:
+                    master = whole
+                    break
         source = Source("cell", value, master=master, inputs=inputs, output=output)
         self.cells.append(source)
         return source
@@ -783,6 +1024,8 @@ class MaskSplit:
             value = full & ~value
         if value in self.control_nets:
             found = Source("layout", value, net=self.control_nets[value])
+        elif operation in ("word", "not") and name[1] in self.copies:
+            found = self.copied_mask(name[1], operation == "not")
         elif operation == "word" and name[1] in self.fast:
             terms, new_term, base = self.fast[name[1]]
             pins = dict(zip(("A1", "A2", "A3"), terms + [new_term]))
@@ -794,7 +1037,8 @@ class MaskSplit:
                                   value)
         elif operation == "not" and name[1] in self.fast:
             found = self.new_cell(SPLIT_CELLS["INV"], {"A": self.source(("word", name[1]))}, value)
-        elif operation in ("and", "nand", "or", "nor") and all(word in self.fast for word in name[1:]):
+        elif operation in ("and", "nand", "or", "nor") and all(word in self.fast or word in self.copies
+                                                              for word in name[1:]):
             sense = "word" if operation in ("and", "or") else "not"
             kind = "AND" if operation in ("and", "nor") else "OR"
             found = self.new_cell(SPLIT_CELLS[kind], {"A": self.source((sense, name[1])),
@@ -1240,9 +1484,7 @@ def main():
     # segment the right side's mask where it was wrong for a right tap with its low 13 bits
     # clear, which sign-off's equivalence check found.
     if split.split and not args.control:
-        keys = sorted({register_key(cell) for cell in split.control} | {
-            register_key(cell) for cell, (master, _) in new.cells.items()
-            if is_anchor(master) and register_key(cell) not in registers})
+        keys = sorted({register_key(cell) for cell in split.new_control})
         print(f"eco_patch: again with every combination of {len(keys)} control registers")
         sys.stdout.flush()
         os.execv(sys.executable, [sys.executable] + sys.argv + ["--control"] + keys)
@@ -1318,6 +1560,14 @@ def main():
         print(f"eco_patch: mask split of {len(split.split)} words ({', '.join(sorted(split.split))}): "
               f"{len(split.rewires)} pins rewired, {split_cells} cells, "
               f"{len(split.unsolved)} gates left to the cones")
+        for word in sorted(split.split):
+            if word in split.copies:
+                master, _, _, pin, _ = split.copies[word]
+                print(f"  {word}: copy of {master} with {pin} changed")
+            elif word in split.fast:
+                print(f"  {word}: AO cell behind the base's mask")
+            else:
+                print(f"  {word}: gates of the new netlist")
     print(f"eco_patch: {len(patch.cells)} cells and {len(patch.flops)} flops to add, "
           f"{len(rewired)} pins to rewire: {len(sources)} new sources, {copied} new cones")
     for name, count in sorted(units.items()):

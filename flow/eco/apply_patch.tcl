@@ -455,6 +455,65 @@ if { [info exists ::eco_repair_buffers] && !$::eco_repair_buffers } {
 } else {
   repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp
 }
+
+
+# THRESHOLD SWAPS
+# Where the edit asks for it, the base's own cells on paths through new cells under the margin at
+# SS take the SLVT flavor of their master. The flavors share their footprint and pins, so no cell
+# moves and no wire changes, and the cells count as resized.
+set swapped {}
+if { [info exists ::eco_swap_margin] } {
+  estimate_parasitics -placement
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $::eco_swap_margin]
+  set through 0
+  foreach path $paths {
+    set names {}
+    foreach point [get_property $path points] {
+      set cells [get_cells -quiet -of_objects [get_property $point pin]]
+      if { [llength $cells] > 0 } {
+        lappend names [get_full_name $cells]
+      }
+    }
+    set patched 0
+    foreach name $names {
+      if { [dict exists $new_names $name] } {
+        set patched 1
+        break
+      }
+    }
+    if { !$patched } {
+      continue
+    }
+    incr through
+    foreach name [lsort -unique $names] {
+      set inst [$block findInst $name]
+      if { $inst == "NULL" || [dict exists $new_names $name] || $name in $swapped } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster] } {
+        continue
+      }
+      set faster_master [[ord::get_db] findMaster $faster]
+      if { $faster_master == "NULL" } {
+        continue
+      }
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $faster_master
+      $inst setDoNotTouch $touch
+      lappend swapped $name
+    }
+  }
+  utl::info FLW 974 "Patch: [llength $swapped] cells of the base on $through paths through the\
+    patch under $::eco_swap_margin ps take SLVT."
+  set stream [open $::env(REPORTS_DIR)/6_0_patch_swaps.txt w]
+  foreach name $swapped {
+    puts $stream $name
+  }
+  close $stream
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }

@@ -1,5 +1,10 @@
 # The masks of edge smoothing reach their gates through buffer branches that the patch copies
 # from the base. The repair only sizes the new cells and buffers nets over their slew or load
-# limits, because buffers that it added for timing made the mask paths deeper and slower.
+# limits, because buffers that it added for timing everywhere took the patch over its limit of
+# cells (513 added).
 set ::eco_repair_buffers 0
+
+# With the limit nearly reached, the last ps of the operand paths come from threshold swaps on
+# the base's cells along them.
+set ::eco_swap_margin 25
 source $::env(FLOW_DIR)/eco/apply_patch.tcl
