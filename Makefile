@@ -426,7 +426,8 @@ B0_CELL_LIMIT := 400
 B0_RESULTS = build/pnr/$*/results/asap7/$*/$(B0_VARIANT)
 
 .PHONY: $(addprefix synth-b0-,$(PARTITIONS)) $(addprefix eco-b0-,$(PARTITIONS)) \
-	$(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix scan-shift-b0-,$(PARTITIONS))
+	$(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix scan-shift-b0-,$(PARTITIONS)) \
+	$(addprefix compare-b0-,$(PARTITIONS))
 
 $(addprefix synth-b0-,$(PARTITIONS)): synth-b0-%: $(B0_SYNTH_DIR)/%/synth.v
 
@@ -490,6 +491,14 @@ $(addprefix eco-b0-,$(PARTITIONS)): eco-b0-%: build/pnr/%/b0/final.def build/pnr
 # and the shift through every chain of the partitions and of the top with B0's partitions.
 $(addprefix equiv-b0-,$(PARTITIONS)): equiv-b0-%: build/pnr/%/b0/final.v $(B0_SYNTH_DIR)/%/synth.v
 	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$<,$(B0_SYNTH_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0,scan)
+
+# Sign-off's equivalence check leaves registers of B0's partitions undecided, because B0's
+# synthesis maps unchanged arithmetic with other cells than the layout keeps (signoff/pending).
+# This stands in for it: the final netlist against B0's synthesis, register by register, on
+# 65,536 random patterns with sparse ones among them. It is a simulation, not a proof.
+$(addprefix compare-b0-,$(PARTITIONS)): compare-b0-%: build/pnr/%/b0/final.v $(B0_SYNTH_DIR)/%/synth.v
+	$(PYTHON) scripts/netlist_compare.py $(B0_SYNTH_DIR)/$*/synth.v $< --liberty $(LIBERTY_FILES) \
+		--skip-port scan_out
 
 $(addprefix scan-shift-b0-,$(PARTITIONS)): scan-shift-b0-%: build/pnr/%/b0/final.v
 	mkdir -p $(SCAN_DIR)/b0/$*
@@ -614,7 +623,8 @@ layout-checks-b0-wismar_ce: build/pnr/wismar_ce/b0/final.v
 	$(PYTHON) scripts/check_floorplan.py wismar_ce build/pnr/wismar_ce/b0/final.def \
 		$(foreach partition,$(PARTITIONS),--lef build/pnr/$(partition)/b0/views/$(partition).lef)
 
-signoff-b0-scripts: $(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix layout-checks-b0-,$(LEVELS)) \
+signoff-b0-scripts: $(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix compare-b0-,$(PARTITIONS)) \
+	$(addprefix layout-checks-b0-,$(LEVELS)) \
 	scan-shift-b0-wismar_ce flat-timing-b0 ir-share-b0
 
 signoff-b0:

@@ -1120,9 +1120,10 @@ in name order, so B0's sources are build/b0/rtl/ and build/b0/tb/.
    * - Patch
      - Change
    * - ``eco/b0/rtl/edge_smoothing.patch``
-     - one-sided tap masks in ``ce_smoothing_window``, the
-       ``symmetric_window`` bit in ``ce_segment_registers``, and its wiring
-       through ``ce_segment`` and ``ce_smoothing_sweep``
+     - one-sided tap masks in ``ce_smoothing_window``, the registered side
+       flags in ``ce_smoothing_sweep``, the ``symmetric_window`` bit in
+       ``ce_segment_registers``, and its wiring through ``ce_segment`` and
+       ``ce_smoothing_sweep``
    * - ``eco/b0/rtl/pilot_loss.patch``
      - ``LOSS_THRESHOLD`` and ``STATUS[0]`` in ``ce_tracker_registers``
    * - ``eco/b0/tb/edge_smoothing.patch``
@@ -1243,6 +1244,13 @@ The difference energy, the tone energy, the thresholds and the length code in
 the sweep.
 The masks are formed in the same cycle as in A0 and the change adds no
 register stage, so the sweep, pass 0 and the LTF latency keep their timing.
+Whether a null lies within two or three tones on either side is registered
+beside the null flags, from their next value (``left_blocked_far`` and
+``right_blocked_far`` in ``ce_smoothing_sweep``, four flops with the same
+reset and clock gate as the flags), so that the new masks start at registers.
+Within one tone the neighbour's own null flag serves.
+Formed from the flags through two more gates, the masks missed setup at SS
+by 75 ps on A0's routed segment (run record B0 layout ECOs).
 Tone 0's window now depends on the length, which is chosen in the cycle that
 tone reaches the masks (Budgets, Latency).
 
@@ -1263,8 +1271,10 @@ We keep a way back to A0's window for two reasons:
   has an error of -29.9 dB at the tones within three of a null with edge
   smoothing, against -51.5 dB with A0's window on the same stimulus.
 
-The bit adds one flop to the existing ``CONTROL`` register, on that
-register's clock gate and scan chain.
+The bit is a flop of its own on the free-running clock, written with the
+``CONTROL`` register, and it joins a scan chain.
+On the ``CONTROL`` register's clock gate it was clocked 80 ps late for the
+operand paths of the window that it masks.
 
 Pilot-loss flag
 ~~~~~~~~~~~~~~~

@@ -214,8 +214,9 @@ class Design:
 
 
 class Patterns:
-    def __init__(self, count, liberty_files, control=()):
+    def __init__(self, count, liberty_files, control=(), sparse=None):
         self.count = count
+        self.sparse = bool(control) if sparse is None else sparse
         self.mask = (1 << count) - 1
         self.functions = {}
         # Registers of control take every combination of their values in turn.
@@ -261,7 +262,7 @@ class Patterns:
         if key[0] in self.control:
             return self.control[key[0]]
         value = random.Random(repr(key)).getrandbits(self.count)
-        if not self.control:
+        if not self.sparse:
             return value
         # With the control registers covered, the upper half of the patterns has sparse
         # register outputs, which give adders long carry chains.
