@@ -175,6 +175,20 @@ build/pnr/%/routed.def: build/pnr/%/placed.def
 # stays as it was, so that a change to the edits reruns only this stage.
 ECO_LEVELS := wismar_ce
 ECO_VARIANT := eco
+
+# $(call eco_measurements,LEVEL,VARIABLES,RESULTS): what the ECO stage measures on the base layout
+# before its edits. OpenROAD extracts the base as sign-off does (flow/eco/extract.tcl), and the
+# clock offsets of the level's registers against the whole design timed flat follow from that
+# extraction (flow/eco/clock_offsets.tcl).
+OPENROAD ?= $(shell command -v openroad)
+eco_measurements = \
+	$(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD) NUM_CORES=$(TOOL_THREADS) \
+		DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/pnr/$(1) FLOW_ROOT=$(CURDIR) $(2) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl RUN_LOG_NAME_STEM=6_0_extract run && \
+	test -s $(3)/6_1_base_rcx.spef && \
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/pnr/$(1) \
+		FLOW_ROOT=$(CURDIR) $(2) RUN_SCRIPT=$(CURDIR)/flow/eco/clock_offsets.tcl RUN_LOG_NAME_STEM=6_0_offsets run && \
+	test -s $(3)/6_1_clock_offsets.txt
 final_variant = $(if $(filter $(1),$(ECO_LEVELS)),$(ECO_VARIANT),base)
 FINAL_RESULTS = build/pnr/$*/results/asap7/$*/$(call final_variant,$*)
 ECO_RESULTS = build/pnr/$*/results/asap7/$*/$(ECO_VARIANT)
@@ -184,13 +198,17 @@ $(addprefix build/pnr/,$(addsuffix /final.def,$(filter-out $(ECO_LEVELS),$(LEVEL
 	cp $< $@
 
 $(addprefix build/pnr/,$(addsuffix /final.def,$(ECO_LEVELS))): \
-		build/pnr/%/final.def: build/pnr/%/routed.def flow/eco/eco.tcl flow/eco/%.tcl
+		build/pnr/%/final.def: build/pnr/%/routed.def flow/eco/eco.tcl flow/eco/%.tcl \
+		flow/eco/extract.tcl flow/eco/clock_offsets.tcl
 	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(ECO_VARIANT))
 	rm -f build/pnr/$*/final.gds
 	mkdir -p $(ECO_RESULTS)
 	cp $(PNR_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_base.odb
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_base.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(ECO_RESULTS)/6_1_base.spef
+	cp $(PNR_RESULTS)/6_final.def $(ECO_RESULTS)/6_1_base.def
+	cp $(PNR_RESULTS)/6_final.v $(ECO_RESULTS)/6_1_base.v
+	$(call eco_measurements,$*,FLOW_VARIANT=$(ECO_VARIANT),$(ECO_RESULTS))
 	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
 		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco run
@@ -568,13 +586,16 @@ $(B0_VIEWS): build/pnr/%/b0/views/done: build/pnr/%/b0/final.def
 	touch $@
 
 build/pnr/wismar_ce/b0/final.def: build/pnr/wismar_ce/final.def $(B0_VIEWS) flow/eco/eco.tcl \
-		flow/eco/wismar_ce.tcl
+		flow/eco/wismar_ce.tcl flow/eco/extract.tcl flow/eco/clock_offsets.tcl
 	rm -rf $(foreach folder,results logs reports objects,build/pnr/wismar_ce/$(folder)/asap7/wismar_ce/$(B0_VARIANT))
 	rm -f $(@D)/final.gds $(@D)/final.v
 	mkdir -p $(B0_TOP_RESULTS) $(@D)
 	cp $(A0_TOP_RESULTS)/6_1_fill.odb $(B0_TOP_RESULTS)/6_1_base.odb
 	cp $(A0_TOP_RESULTS)/6_1_fill.sdc $(B0_TOP_RESULTS)/6_1_base.sdc
 	cp $(A0_TOP_RESULTS)/6_final.spef $(B0_TOP_RESULTS)/6_1_base.spef
+	cp $(A0_TOP_RESULTS)/6_final.def $(B0_TOP_RESULTS)/6_1_base.def
+	cp $(A0_TOP_RESULTS)/6_final.v $(B0_TOP_RESULTS)/6_1_base.v
+	$(call eco_measurements,wismar_ce,FLOW_VARIANT=$(B0_VARIANT) PARTITION_REVISION=$(B0_VARIANT)/,$(B0_TOP_RESULTS))
 	$(layout_flow) $(b0_top_args) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(B0_TOP_RESULTS)/6_1_fill.odb
 	cp $(B0_TOP_RESULTS)/6_1_base.sdc $(B0_TOP_RESULTS)/6_1_fill.sdc

@@ -413,6 +413,17 @@ inputs.
      - 0
      - 22.25 x 259.95 um, 3,627 um2 cells
      - B0 layout ECOs on the routed partitions
+   * - R16
+     - 86cee2b
+     - wismar_ce
+     - the top alone on R15's partitions, with the input stages' own chains and the measured ECO guard, GDS, whole sign-off (PASS)
+     - +45.4
+     - 0
+     - +5.2
+     - 3 gcell edges, free tracks
+     - 0
+     - 588.06 x 294.03 um, 143,267 um2 cells with the partitions; 1,205 hold cells
+     - The top's hold cells
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

@@ -48,16 +48,16 @@ ce_tracker-b0,wire_length_um,113298
 wismar_ce,bench_full_band_ltf_latency_cycles,21
 wismar_ce,bench_ltf_latency_cycles,20
 wismar_ce,bench_symbol_cycles,4095
-wismar_ce,cell_area_um2,1182.54
+wismar_ce,cell_area_um2,1162.83
 wismar_ce,core_area_um2,171007
 wismar_ce,die_area_um2,172907
 wismar_ce,excepted_endpoints,4
 wismar_ce,exceptions,6
-wismar_ce,hold_slack_ns,0.004344
+wismar_ce,hold_slack_ns,0.003652
 wismar_ce,max_delays_ns,0.4464
 wismar_ce,period_ns,0.8928
-wismar_ce,power_mw,133.606
-wismar_ce,setup_slack_ns,0.062899
+wismar_ce,power_mw,133.597
+wismar_ce,setup_slack_ns,0.055374
 wismar_ce,synth_cells,4054
 wismar_ce,timed_endpoints,9572
-wismar_ce,wire_length_um,198682
+wismar_ce,wire_length_um,198133

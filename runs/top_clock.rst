@@ -218,5 +218,5 @@ Sign-off's largest port register offset is 34.5 ps, at the top's input stage
 2 (at most 44.6 ps). The top's hold cells rose to 1,431 (1,244 from the
 repair after the tree, 109 from the patch, 78 from the ECO stage), over the
 target of 1,294. Setup is +62.9 ps and hold +4.3 ps at the top's sign-off,
-and flat timing passes (hold +4.34 ps at FF). Which ends took the extra cells
-was not traced.
+and flat timing passes (hold +4.34 ps at FF). The extra cells are traced in
+the run record The top's hold cells (R16).

@@ -1,42 +1,64 @@
 # TOP ECO: HOLD GUARD ON THE ROUTED LAYOUT
 # The patch after global routing leaves every hold end HOLD_PATCH_MARGIN over by the router's
-# estimate, and detailed routing and extraction take some ends below zero again (R13: -9.7 ps at
-# SS before this stage). Each end under the guard at either corner gets one delay cell in front of
-# its pin here, if its setup slack allows. The guard covers the gap between this stage's timing
-# and sign-off's, about 6 ps on R11 (-3.7 ps here against +2.2 ps at sign-off).
+# estimate, and detailed routing and extraction take some ends below that again. Each end under
+# its guard at either corner gets one delay cell in front of its pin here, if its setup slack
+# allows. An end is judged on two extractions of the base layout: the router's, which the flow's
+# final report reads, and OpenROAD's (extract.tcl), which equals sign-off's. On R15 the two gave
+# the worst end at FF 10.58 and 4.36 ps, so a guard on one of them alone had to cover that gap.
 #
-# The top's registers are clocked from the trunk ahead of the mean over all registers (R13), so
-# flat timing counts its port budgets from a later mean than the top does, which favours hold at
-# the inputs, and no term for that offset is added.
-set margins {fast 8 slow 8}
+# The guards come from the clock offsets measured on the base layout (clock_offsets.tcl). The
+# top's sign-off counts the port budgets from the mean arrival at the top's own registers, and
+# flat timing from the mean over every register of the design, so an input path has less hold
+# slack flat by as much as the top's registers trail that mean. Input ends take that offset as
+# their guard where it is positive. The reference does not move any other end, whose guard is 0.
+set offsets {}
+set stream [open $::env(RESULTS_DIR)/6_1_clock_offsets.txt]
+gets $stream
+while { [gets $stream line] >= 0 } {
+  lassign [split $line \t] corner own own_mean all all_mean offset
+  dict set offsets $corner $offset
+}
+close $stream
+set input_margins [dict map { corner offset } $offsets { expr { max(0.0, $offset) } }]
+set register_margins [dict map { corner offset } $offsets { expr { 0.0 } }]
+utl::info FLW 988 "ECO hold guard on input ends: [dict map { corner margin } $input_margins { format %.2f $margin }] ps."
+
 set guard_setup 40
 set buffer_cell HB2xp67_ASAP7_75t_L
+set extractions [list $::env(RESULTS_DIR)/6_1_base.spef $::env(RESULTS_DIR)/6_1_base_rcx.spef]
 
 set inputs [get_ports -quiet [all_inputs]]
 set inputs [lsearch -all -inline -not -exact [lmap port $inputs { get_full_name $port }] clk_bb]
-set starts [concat [get_ports $inputs] [all_registers -clock_pins]]
+set groups [list [get_ports $inputs] $input_margins [all_registers -clock_pins] $register_margins]
 set patched {}
 set skipped {}
 for { set round 0 } { $round < 4 } { incr round } {
   set pins {}
-  dict for { corner margin } $margins {
-    foreach { pin slack } [eco_hold_endpoints $starts $corner $margin] {
-      if { $pin in $pins || $pin in $skipped } {
-        continue
+  foreach spef $extractions {
+    foreach corner [dict keys $offsets] {
+      read_spef -corner $corner $spef
+    }
+    foreach { starts margins } $groups {
+      dict for { corner margin } $margins {
+        foreach { pin slack } [eco_hold_endpoints $starts $corner $margin] {
+          if { $pin in $pins || $pin in $skipped } {
+            continue
+          }
+          if { [llength [get_pins -quiet $pin]] == 0 } {
+            # An output port fed straight from an input has no cell pin to buffer.
+            lappend skipped $pin
+            utl::warn FLW 992 "ECO: $pin misses the hold margin ($slack ps at $corner) and is a port."
+            continue
+          }
+          set setup [eco_pin_slack [get_pins $pin] max slow]
+          if { $setup ne "" && $setup < $guard_setup } {
+            lappend skipped $pin
+            utl::warn FLW 993 "ECO: no hold buffer at $pin ($slack ps at $corner): setup slack $setup ps."
+            continue
+          }
+          lappend pins $pin
+        }
       }
-      if { [llength [get_pins -quiet $pin]] == 0 } {
-        # An output port fed straight from an input has no cell pin to buffer.
-        lappend skipped $pin
-        utl::warn FLW 992 "ECO: $pin misses the hold margin ($slack ps at $corner) and is a port."
-        continue
-      }
-      set setup [eco_pin_slack [get_pins $pin] max slow]
-      if { $setup ne "" && $setup < $guard_setup } {
-        lappend skipped $pin
-        utl::warn FLW 993 "ECO: no hold buffer at $pin ($slack ps at $corner): setup slack $setup ps."
-        continue
-      }
-      lappend pins $pin
     }
   }
   if { [llength $pins] == 0 } {

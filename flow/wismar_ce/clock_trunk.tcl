@@ -128,7 +128,7 @@ foreach iterm $port_sinks {
   }
   $iterm disconnect
   if { [string match $::env(TOP_EARLY_SINKS) [$inst getName]] } {
-    dict lappend early $tap $iterm
+    dict set early [lindex [split [$inst getName] .] 0] [list $tap $iterm]
     continue
   }
   $iterm connect [dict get $taps $tap]
@@ -139,17 +139,19 @@ dict for {tap count} $moved {
 }
 
 set early_nets {}
-# Each chain stands at the clock gates that it drives, so that the long wire from the branch is
-# driven by the trunk's buffer and the chain's last buffer sees a short one.
-dict for {tap iterms} $early {
+# Each early gate has a chain of its own, standing at the gate, so that the long wire from the
+# branch is driven by the trunk's buffer and the chain's last buffer drives the gate alone. Two
+# gates on one chain (R15, where input stage 3 was nearer to segment 2's pin than to its own)
+# left the tree builder to join them with two more buffers, which put both lanes' tone registers
+# 60 ps after the others.
+dict for {owner sink} $early {
+  lassign $sink tap iterm
   set tap_input [[[$block findInst clock_tap_$tap] findITerm A] getNet]
-  set location [[[lindex $iterms 0] getInst] getLocation]
-  set net [delay_chain "clock_early_$tap" $::env(TOP_EARLY_STAGES) $tap_input {*}$location]
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
+  set location [[$iterm getInst] getLocation]
+  set net [delay_chain "clock_early_$owner" $::env(TOP_EARLY_STAGES) $tap_input {*}$location]
+  $iterm connect $net
   lappend early_nets [$net getName]
-  utl::info FLW 982 "Early sinks of $tap: [llength $iterms] behind $::env(TOP_EARLY_STAGES) delay buffers."
+  utl::info FLW 982 "Early sink of $owner on the branch of $tap: $::env(TOP_EARLY_STAGES) delay buffers."
 }
 set_dont_touch [get_cells $::trunk_cells]
 detailed_placement

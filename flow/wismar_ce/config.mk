@@ -133,8 +133,19 @@ export PORT_BUFFER_EXCLUDE = clk_bb scan_en
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wismar_ce/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/wismar_ce/routed.tcl
-export HOLD_PATCH_MARGIN = 8
+# The patch mends only the ends that miss at global routing. The ECO stage judges the routed
+# layout on sign-off's extraction and mends what detailed routing takes under zero. With 8 ps here
+# the patch put 197 cells on the top of R16's trials, about 175 of them on ends that met.
+export HOLD_PATCH_MARGIN = 0
 export HOLD_PATCH_BUFFER = HB2xp67_ASAP7_75t_L
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_timing.tcl
+
+# ECO ON THE ROUTED LAYOUT
+# The hold guard compares the top's registers with every register of the design timed flat, so
+# the stage reads the partitions' routed netlists and extractions beside the top's.
+PARTITION_RESULTS = $(PROJECT_DIR)/build/pnr/$(1)/results/asap7/$(1)/$(if $(PARTITION_REVISION),$(PARTITION_REVISION:/=),base)
+export ECO_PARTITIONS = $(foreach partition,ce_segment ce_tracker,$(partition) \
+  $(call PARTITION_RESULTS,$(partition))/6_final.v $(call PARTITION_RESULTS,$(partition))/6_final.spef)
+export ECO_FLAT_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

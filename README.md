@@ -14,7 +14,10 @@ A0's routed layouts.
 **A0 is signed off; B0 is not, and release 1.0 has not been made.** The clean
 build R15 (commit d5b2c83) gives `SIGNOFF PASS` on every level of A0, and
 every project script passes. B0's tracker passes all but one tool-listed
-check, and B0's segment misses setup (see Status).
+check, and B0's segment misses setup (see Status). The top's flow has changed
+since R15: R16 laid out the top alone again on R15's partitions, and it
+passes its whole sign-off, but no clean build of every level has run with
+this flow.
 
 ![Routed top, run R15](runs/wismar_ce_routed.png)
 
@@ -29,20 +32,22 @@ corners in both modes. B0's figures come from the tracker's layout ECO and
 whole sign-off run on R14's routed tracker, which equals R15's (run B0-2,
 commit c5c5295), from the segment's ECO on R15's routed segment (run
 record B0 layout ECOs on the routed partitions) and from the B0 benches
-(commit 5a56a76). The runs are described in `runs/`.
+(commit 5a56a76). Figures marked R16 are the top's, laid out again on R15's
+partitions and signed off whole (run record The top's hold cells). The runs
+are described in `runs/`.
 
 | Target | Specification | A0, measured (R15) | B0, measured (run) |
 |---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +62.9 ps | tracker +12.7 ps (B0-2); segment -74.8 ps by the flow's report (miss); top not run |
-| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +4.3 ps | tracker +6.3 ps (B0-2); segment +6.8 ps by the flow's report |
-| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +4.34 ps (FF), +19.84 ps (SS); pass (`make flat-timing`) | not run |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps (R16) | tracker +12.7 ps (B0-2); segment -74.8 ps by the flow's report (miss); top not run |
+| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps (R16) | tracker +6.3 ps (B0-2); segment +6.8 ps by the flow's report |
+| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`, R16) | not run |
 | Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
-| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 539 ps; largest port register offset 34.5 ps (top) | tree frozen |
-| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,431 (miss): 1,244 repair, 109 patch, 78 ECO; R13 had 1,136 | not laid out |
+| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 535 ps (R16); largest port register offset 16.1 ps (top, R16) | tree frozen |
+| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205 (R16): 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | not laid out |
 | SRAM input hold buffers | under 100 a segment | 13 | unchanged |
 | Tone bus input delay | 330 ps | in the constraints, met | as A0 |
 | Matrix bus output delay | 400 ps | in the constraints, met | as A0 |
-| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 5.1% (top) | not checked |
+| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 3.2% (top, R16) | not checked |
 | Utilization at the floorplan | segment 46%, tracker 58% | 46.13% of the segment's fixed core, 58.0% (`make check-LEVEL`) | frozen |
 | Channels between partitions | at most 12 um | 6.70 to 7.18 um | frozen |
 | Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | as A0 (B0-2) |
@@ -63,8 +68,8 @@ record B0 layout ECOs on the routed partitions) and from the B0 benches
 |---|---|---|---|
 | ce_segment, each of four | 25,000 | 66,458 | 76,973 |
 | ce_tracker | 19,000 | 21,681 | 25,081 |
-| wismar_ce, own cells | 10,000 | 4,054 | 7,392 (with 1,431 hold cells) |
-| Whole design | 129,000 | 291,567 | 340,365 |
+| wismar_ce, own cells | 10,000 | 4,054 | 7,173 (with 1,205 hold cells, R16) |
+| Whole design | 129,000 | 291,567 | 340,146 (R16's top) |
 
 The design is about 290,000 synthesized cells where the requirements
 estimated 129,000. The segment's estimate left out the about 40 multipliers
@@ -75,8 +80,9 @@ cut to reach a size.
 
 ## Status
 
-A0's figures above are from R15 (commit d5b2c83). This commit adds the run
-records, the B0 sign-off configurations and the segment's B0 ECO script.
+A0's figures above are from R15 (commit d5b2c83), and the top's from R16
+where marked. This commit adds the run records, the B0 sign-off
+configurations and the segment's B0 ECO script, and the top's flow of R16.
 
 Closed:
 
@@ -90,6 +96,12 @@ Closed:
 * The outlines meet the specification's die-area goals: the segment's outline
   is fixed at 131.06 x 259.95 um, and the floorplan check holds the
   synthesized netlist to 46% of its core (46.13%).
+* The top's hold cells are 1,205 in R16 (1,175 repair, 22 patch, 8 ECO),
+  under the target of 1,294. R15's rise to 1,431 came mostly from input
+  stages 2 and 3 sharing one delay chain after the outline change. Each
+  input stage's clock gate now has its own chain, and the ECO stage times the
+  routed top on sign-off's extraction with a guard taken from the clock
+  offsets measured on the layout (run record The top's hold cells).
 * The top's ECO stage has a slew guard. R14 failed the slew limit at eleven
   scan enable pins (325 ps against 320 ps), which the layout's timer did not
   see while case analysis held scan_en (run record Clean sign-off of A0).
@@ -121,11 +133,12 @@ Closed:
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-* The top's hold cells are 1,431 in R15 (1,244 repair, 109 patch, 78 ECO),
-  over the target of 1,294 (a quarter of R12's 5,177). R13, before the
-  outline change, had 1,136. The cause was not traced.
-* The ECO stage's hold guard is a constant (8 ps a corner); it is not taken
-  from the layout's measured clock offsets.
+* A clean build of every level with the top's flow of R16 has not run, so
+  A0's sign-off from one clean build stands on R15's flow.
+* At the top, about 100 repair cells serve segment to pilot stage paths,
+  where the north strip trails the mean at FF, and 124 stand on output paths
+  that have hold slack by the common clock path. R13 had 54 and 71 such
+  cells (run record The top's hold cells, section Not fixed).
 * Seven mutant survivors change a partition's own ports but no value at the
   block's pins; a bench of a partition alone would see them.
 * B0's tracker: sign-off's equiv leaves two multiplier product registers
