@@ -252,24 +252,30 @@ build/pnr/wismar_ce/final.gds: $(foreach partition,$(PARTITIONS),build/pnr/$(par
 
 # HAND-OFF
 # The hard macro that chip integration receives for one revision, in build/handoff/REVISION/:
-# each level's GDS, netlist, abstract, Liberty, parasitics and constraints. The inputs are each
-# level's final layout, and a revision laid out in flow variants of its own names them on the
-# command line (make handoff REVISION=B0 HANDOFF_ODB_wismar_ce=... and so on).
+# each level's GDS, netlist, abstract, Liberty, parasitics and constraints. A0 comes from each
+# level's final layout, and B0 from the flow variant b0 of every level, whose GDS, netlist and
+# views stand in build/pnr/LEVEL/b0. Each input can also be named on the command line
+# (HANDOFF_ODB_wismar_ce=... and so on).
 REVISION ?= A0
 HANDOFF_DIR = build/handoff/$(REVISION)
-handoff_results = build/pnr/$(1)/results/asap7/$(1)/$(call final_variant,$(1))
+ifeq ($(filter A0 B0,$(REVISION)),)
+$(error REVISION is A0 or B0, not $(REVISION))
+endif
+handoff_folder := $(if $(filter B0,$(REVISION)),b0/)
+handoff_variant = $(if $(handoff_folder),$(B0_VARIANT),$(call final_variant,$(1)))
+handoff_results = build/pnr/$(1)/results/asap7/$(1)/$(call handoff_variant,$(1))
 
 HANDOFF_ODB_ce_segment ?= $(call handoff_results,ce_segment)/6_final.odb
 HANDOFF_DEF_ce_segment ?= $(call handoff_results,ce_segment)/6_final.def
 HANDOFF_NETLIST_ce_segment ?= $(call handoff_results,ce_segment)/6_final.v
 HANDOFF_GDS_ce_segment ?= $(call handoff_results,ce_segment)/6_final.gds
-HANDOFF_VIEWS_ce_segment ?= build/pnr/ce_segment/views
+HANDOFF_VIEWS_ce_segment ?= build/pnr/ce_segment/$(handoff_folder)views
 
 HANDOFF_ODB_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.odb
 HANDOFF_DEF_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.def
 HANDOFF_NETLIST_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.v
 HANDOFF_GDS_ce_tracker ?= $(call handoff_results,ce_tracker)/6_final.gds
-HANDOFF_VIEWS_ce_tracker ?= build/pnr/ce_tracker/views
+HANDOFF_VIEWS_ce_tracker ?= build/pnr/ce_tracker/$(handoff_folder)views
 
 HANDOFF_ODB_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.odb
 HANDOFF_DEF_wismar_ce ?= $(call handoff_results,wismar_ce)/6_final.def
@@ -280,12 +286,14 @@ handoff_inputs = $(HANDOFF_ODB_$(1)) $(HANDOFF_DEF_$(1)) $(HANDOFF_NETLIST_$(1))
 
 .PHONY: handoff $(addprefix handoff-,$(LEVELS))
 
-$(addprefix handoff-,$(PARTITIONS)): handoff-%:
+# The revision's layouts and views are built first where they are missing.
+$(addprefix handoff-,$(PARTITIONS)): handoff-%: build/pnr/%/$(handoff_folder)final.gds \
+		build/pnr/%/$(handoff_folder)views/done
 	TOOL_THREADS=$(TOOL_THREADS) LAYOUT_TOOL=$(LAYOUT_TOOL) tools/handoff.sh --out $(HANDOFF_DIR) \
 		--views $(HANDOFF_VIEWS_$*) $* $(call handoff_inputs,$*)
 
 # The top's timing views are read with the partitions' hand-off views.
-handoff-wismar_ce: $(addprefix handoff-,$(PARTITIONS))
+handoff-wismar_ce: build/pnr/wismar_ce/$(handoff_folder)final.gds $(addprefix handoff-,$(PARTITIONS))
 	TOOL_THREADS=$(TOOL_THREADS) LAYOUT_TOOL=$(LAYOUT_TOOL) tools/handoff.sh --out $(HANDOFF_DIR) \
 		$(addprefix --partition ,$(PARTITIONS)) wismar_ce $(call handoff_inputs,wismar_ce)
 
@@ -354,26 +362,39 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 	$(PYTHON) scripts/check_floorplan.py $*
 
 # FULL SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, and the project's checks. It
-# runs outside CI. The partitions are built first, one after the other. Their sign-off runs then
-# go side by side while the top is laid out. The top's run starts once both have ended, because
+# Every level of both revisions from its sources to GDS, the sign-off command on each, and the
+# project's checks. It runs outside CI. A0 comes first, and B0's ECOs then start from A0's
+# routed layouts. Within a revision the partitions are built first. Their sign-off runs then go
+# side by side while the top is laid out. The top's run starts once both have ended, because
 # its power, IR drop and levels checks read the partitions' own runs (in R13, started beside
-# them, it found neither). Each run's wall time and peak memory go to build/signoff/LEVEL.time.
-# The jobs of each run (SIGNOFF_JOBS_LEVEL) keep the runs within the machine's 15 cores. A
-# failing step does not stop the others, and the target fails at the end if any step failed.
+# them, it found neither). Each run's wall time and peak memory go to build/signoff/NAME.time.
+# A failing step does not stop the others, and the target fails at the end if any step failed.
+#
+# Only one revision runs at a time. The partitions' runs (9 and 4 jobs) and the top's layout
+# (2 threads) share the machine's 15 cores, and the top's run then takes 14. Memory peaks at
+# about 14 GB in either phase (R15 and B0-3: segment 8.4 and 8.8 GB, tracker 3.8 GB, top 12.4
+# and 12.6 GB), well within 40 GB.
 SIGNOFF_JOBS_ce_segment ?= 9
 SIGNOFF_JOBS_ce_tracker ?= 4
 SIGNOFF_JOBS_wismar_ce ?= 14
+SIGNOFF_LAYOUT_THREADS ?= 2
 measure = /usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
 
+.PHONY: signoff-a0
 signoff:
+	status=0; \
+	$(MAKE) signoff-a0 || status=1; \
+	$(MAKE) signoff-b0 || status=1; \
+	exit $$status
+
+signoff-a0:
 	command -v /usr/bin/time >/dev/null || { echo "signoff: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(SIGNOFF_DIR)
 	$(MAKE) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
 	status=0; \
 	$(MAKE) signoff-ce_segment > $(SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker > $(SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
-	$(MAKE) gds-wismar_ce && $(MAKE) feed-points-check; top_status=$$?; \
+	$(MAKE) gds-wismar_ce TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS) && $(MAKE) feed-points-check; top_status=$$?; \
 	wait $$segment_pid || status=1; \
 	wait $$tracker_pid || status=1; \
 	if [ $$top_status -eq 0 ]; then \
@@ -524,7 +545,7 @@ $(addprefix scan-shift-b0-,$(PARTITIONS)): scan-shift-b0-%: build/pnr/%/b0/final
 	tools/scan_shift.sh $* $< $(SCAN_DIR)/b0/$*/chains.txt $(SCAN_DIR)/b0/$*
 
 .PHONY: scan-shift-b0-wismar_ce
-scan-shift-b0-wismar_ce: build/pnr/wismar_ce/final.v $(addprefix scan-shift-b0-,$(PARTITIONS))
+scan-shift-b0-wismar_ce: build/pnr/wismar_ce/b0/final.v $(addprefix scan-shift-b0-,$(PARTITIONS))
 	mkdir -p $(SCAN_DIR)/b0/wismar_ce
 	$(PYTHON) scripts/scan_chains.py $< -o $(SCAN_DIR)/b0/wismar_ce/chains.txt \
 		$(foreach partition,$(PARTITIONS),--block $(partition)=$(SCAN_DIR)/b0/$(partition)/chains.txt)
@@ -573,9 +594,18 @@ b0_top_args = DESIGN_CONFIG=$(CURDIR)/flow/wismar_ce/config.mk WORK_HOME=$(CURDI
 	FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) PARTITION_REVISION=$(B0_VARIANT)/
 
 .PHONY: eco-b0-wismar_ce
-$(B0_VIEWS): build/pnr/%/b0/views/done: build/pnr/%/b0/final.def
+# B0's views are written on the extraction that sign-off makes (flow/eco/extract.tcl) in place of
+# the router's. On the B0 segment the router's read the worst path 8.7 ps later than sign-off
+# (-8.3 against +0.4 ps at SS), and the view would have asked the top for a longer period than
+# the segment needs.
+$(B0_VIEWS): build/pnr/%/b0/views/done: build/pnr/%/b0/final.def flow/eco/extract.tcl
 	rm -rf $(@D)
 	mkdir -p $(@D)
+	$(MAKE) -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(OPENROAD) NUM_CORES=$(TOOL_THREADS) \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
+		FLOW_VARIANT=$(B0_VARIANT) EXTRACT_DEF=$(CURDIR)/$(B0_RESULTS)/6_final.def \
+		EXTRACT_SPEF=$(CURDIR)/$(B0_RESULTS)/6_abstract.spef RUN_SCRIPT=$(CURDIR)/flow/eco/extract.tcl \
+		RUN_LOG_NAME_STEM=6_2_extract run
 	for corner in $(VIEW_CORNERS); do \
 		$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
 			FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) ABSTRACT_SOURCE=6_abstract CORNERS=$$corner \
@@ -623,8 +653,9 @@ signoff-wismar_ce-b0: build/pnr/wismar_ce/b0/final.gds build/pnr/wismar_ce/final
 
 # B0 SCRIPTS AND FULL B0 SIGN-OFF
 # The project's checks on B0's layouts, read from the B0 sign-off runs, and B0's sign-off in the
-# same schedule as A0's: the partitions' runs side by side while the top's B0 variant is built,
-# then the top's run, then the scripts. It starts from A0's built layouts.
+# same schedule and with the same jobs as A0's: the partitions' runs side by side while the
+# top's B0 variant is built, then the top's run, then the scripts. It starts from A0's built
+# layouts.
 .PHONY: signoff-b0 signoff-b0-scripts flat-timing-b0 ir-share-b0 $(addprefix layout-checks-b0-,$(LEVELS))
 
 flat-timing-b0:
@@ -656,7 +687,7 @@ signoff-b0:
 	status=0; \
 	$(MAKE) signoff-ce_segment-b0 > $(SIGNOFF_DIR)/ce_segment-b0.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-b0 > $(SIGNOFF_DIR)/ce_tracker-b0.log 2>&1 & tracker_pid=$$!; \
-	$(MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v; top_status=$$?; \
+	$(MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS); top_status=$$?; \
 	wait $$segment_pid || status=1; \
 	wait $$tracker_pid || status=1; \
 	if [ $$top_status -eq 0 ]; then \

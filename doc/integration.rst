@@ -296,11 +296,9 @@ Revisions
 
 A0 ships without the late changes, and the interface specification describes
 its registers.
-
-B0 stepping
-~~~~~~~~~~~
-
-B0 adds two registers and one status bit:
+B0 has A0's pins, port budgets, scan chains and register map, and differs in
+three register fields, which the interface specification's section B0
+stepping gives in full:
 
 .. list-table::
    :header-rows: 1
@@ -308,18 +306,83 @@ B0 adds two registers and one status bit:
    * - Target
      - Address
      - Field
+     - Access, reset
+     - A0
+     - B0
    * - Segment (targets 1 to 5)
      - 0x00 ``CONTROL``
      - [1] ``symmetric_window``
-   * - Tracker (target 6)
-     - 0x07 ``LOSS_THRESHOLD``
-     - new register
+     - RW, 0
+     - Reads 0, and a write has no effect
+     - 0 selects edge smoothing, 1 the symmetric window of A0
    * - Tracker (target 6)
      - 0x03 ``STATUS``
      - [0] ``pilot_loss``
+     - RW1C, 0
+     - Reads 0, and a write has no effect
+     - Set when a symbol's weight sum is below 64 times ``LOSS_THRESHOLD``,
+       cleared by a write of 1
+   * - Tracker (target 6)
+     - 0x07 ``LOSS_THRESHOLD``
+     - [11:0] threshold
+     - RW, 0
+     - Free, reads 0, and a write has no effect
+     - Pilot-loss threshold. Bits 31:12 read 0.
 
-Their behaviour is given in the interface specification's section on the B0
-stepping.
+Firmware that serves both steppings should note the following:
+
+* The stepping can be read from any segment. A 1 written to ``CONTROL[1]``
+  between packets reads back as 1 on B0 and as 0 on A0. The identification
+  register of the top is the same in both.
+* After reset a B0 segment smooths with edge smoothing, since
+  ``symmetric_window`` resets to 0. Writing 1 gives A0's outputs for the same
+  inputs and registers.
+* After reset ``LOSS_THRESHOLD`` is 0, and no symbol sets the flag, so the
+  tracker behaves as A0's until a threshold is written.
+* Addresses 0x03 and 0x07 of the tracker are mapped in both steppings, so
+  their replies have the unmapped flag clear. The top's config decoder is the
+  same in both, and so is every latency.
+
+The ECOs add flops to the scan chains, and the kit's scan flop has only an
+inverted output, so each new flop also turns the polarity of its chain.
+B0's chains, traced from the final netlists by ``scripts/scan_chains.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Lies in
+     - Flops, A0
+     - Flops, B0
+     - Inverted in B0
+   * - 0, 2, 4, 6
+     - ``u_segment0`` to ``u_segment3``, the first chain of each
+     - 5,415
+     - 5,416 (``CONTROL[1]``)
+     - no
+   * - 1, 3, 5, 7
+     - ``u_segment0`` to ``u_segment3``, the second chain of each
+     - 5,415
+     - 5,415
+     - yes
+   * - 8
+     - ``u_tracker``
+     - 1,552
+     - 1,554
+     - no
+   * - 9
+     - ``u_tracker``
+     - 1,552
+     - 1,563
+     - yes
+   * - 10, 11
+     - the top's own registers
+     - 884
+     - 884
+     - no
+
+Test patterns for A0 therefore do not load a B0 part: chain lengths and the
+polarity of chains 0, 2, 4, 6 and 9 differ.
 
 Hand-off views
 --------------
@@ -330,11 +393,12 @@ fast corners, the netlist, the SPEF of each corner and the constraints of
 both modes, for the macro and for each partition.
 ``make handoff`` builds them from the final layout of every level into
 ``build/handoff/REVISION/`` (``REVISION`` is ``A0`` by default).
-B0 will be laid out in flow variants of its own, and its final database, DEF,
-netlist and GDS of each level are then given to the same target
-(``HANDOFF_ODB_LEVEL``, ``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``,
-``HANDOFF_GDS_LEVEL`` and ``HANDOFF_VIEWS_PARTITION``).
-A0 is built from the layouts of run R13.
+``make handoff REVISION=B0`` takes B0's layouts instead, which are the B0 ECOs
+of the partitions and the top's B0 variant laid out on their views
+(``build/pnr/LEVEL/b0``).
+Any input can be named on the command line (``HANDOFF_ODB_LEVEL``,
+``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``, ``HANDOFF_GDS_LEVEL`` and
+``HANDOFF_VIEWS_PARTITION``).
 
 Each level has a folder of its own, ``LEVEL/``:
 

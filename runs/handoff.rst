@@ -1,5 +1,5 @@
-Hand-off of A0
-==============
+Hand-off of A0 and B0
+=====================
 
 ``make handoff`` builds the hard macro's hand-off of one revision into
 ``build/handoff/REVISION/``, one folder a level, from each level's final
@@ -7,9 +7,11 @@ layout.
 A0 was built from the layouts of run R13: the partitions' base variant and the
 top's ECO variant (``6_final.odb``, ``.def``, ``.v`` and ``.gds`` of each),
 with the partitions' abstracts and timing views from ``build/pnr/PARTITION/views``.
-B0 gives its own layouts through the make variables ``HANDOFF_ODB_LEVEL``,
-``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``, ``HANDOFF_GDS_LEVEL`` and
-``HANDOFF_VIEWS_PARTITION``, with ``REVISION=B0``.
+B0 was at first to be given its layouts through the make variables
+``HANDOFF_ODB_LEVEL``, ``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``,
+``HANDOFF_GDS_LEVEL`` and ``HANDOFF_VIEWS_PARTITION``. With ``REVISION=B0`` the
+target now takes them from the flow variant ``b0`` of every level (see Both
+revisions below).
 
 Steps
 -----
@@ -173,11 +175,58 @@ Scan chains of the final netlists (``scripts/scan_chains.py``): 12 chains,
 eight of 5,415 flops in the segments (inverted), two of 1,552 in the tracker
 and two of 884 at the top, 48,192 flops in all.
 
+Both revisions
+--------------
+
+Run B0-3 built both hand-offs from one build folder: A0 from the layouts of
+R15 (``make handoff``) and B0 from the B0 ECOs of the partitions and the
+top's B0 variant (``make handoff REVISION=B0``, run record B0 at the top).
+Before this, ``REVISION=B0`` still read A0's layouts and views unless every
+input was named on the command line, and the target did not build a missing
+GDS, such as the top's A0 GDS, which this build folder did not hold. The
+target now takes each revision's own variant and views, and builds each
+level's GDS and the partitions' views first.
+
+Both ran with 3 threads and took about 5 minutes each, most of it in merging
+the top's GDS. Every check passed for both: the GDS holds four copies of
+``ce_segment`` and one of ``ce_tracker`` with their layouts, every view falls
+from SS to FF, and all 18 SDC files of each revision read in ``sta`` without
+an error. None of the 36 SDC files sources the sign-off command's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 (R15)
+     - B0
+   * - Files, size
+     - 46, 775 MB
+     - 46, 787 MB
+   * - Instances inside the segments' and tracker's GDS copies
+     - 1,000,832 and 288,002
+     - 1,008,505 and 292,063
+   * - Clock-to-output at SS / TT / FF, ``ce_segment`` ``config_read_data[0]`` (ps)
+     - 362.8 / 272.1 / 220.2
+     - 363.4 / 272.6 / 220.6
+   * - Same, ``ce_tracker`` ``config_read_data[0]`` (ps)
+     - 389.6 / 290.4 / 234.6
+     - 394.1 / 293.6 / 237.0
+   * - Same, ``wismar_ce`` ``matrix_seg0_entry0_i[0]`` (ps)
+     - 621.8 / 467.6 / 379.8
+     - 621.8 / 467.7 / 379.8
+   * - Netlist of the top
+     - 1,104,271 bytes
+     - the same file
+
+The top's B0 netlist and DEF are A0's, because the top's ECO stage added no
+cell on B0's views. B0's segment layout misses setup and its equivalence is
+not proved, so B0's hand-off is not of a signed-off layout.
+
 Open
 ----
 
-* B0: its layouts do not exist yet. The target takes them through the make
-  variables above, and its views have not been built.
+* The integration notes' clock arrivals and port numbers are still R13's, and
+  were not read again from the R15 and B0 hand-off constraints.
 * R13 has no sign-off record yet. It is a different layout from R9 and R12
   (segment 131.18 x 260.20 um against 131.06 x 259.95 um, top 588.6 x
   294.3 um against 588.06 x 294.03 um), and its clock arrivals differ (mean

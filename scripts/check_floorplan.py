@@ -275,10 +275,10 @@ def check_outline(report, layout, target, variables, sizes, core, netlist):
 
 
 def cell_area_within(layout, sizes, classes, box):
-    """Area of the standard cells other than taps whose centres lie in a box."""
+    """Area of the standard cells other than taps, fill and decap whose centres lie in a box."""
     area = 0.0
     for master, x, y, _, _ in layout.components.values():
-        if x is None or classes.get(master) == "BLOCK" or master.startswith("TAPCELL"):
+        if x is None or classes.get(master) == "BLOCK" or master.startswith(("TAPCELL",) + FILL_MASTERS):
             continue
         width, height = sizes[master]
         if box[0] <= x + width / 2 <= box[2] and box[1] <= y + height / 2 <= box[3]:
@@ -318,7 +318,7 @@ def check_banks(report, layout, target, sizes, classes, core, variables):
         free = used <= KEEPOUT_FILL * strip_area
         report.check(f"bank {name} keep-out", keepout >= 2.0 and covered and free,
                      f"{keepout} um soft blockage along the pin edge at x {pin_edge:.2f} um, "
-                     f"{100 * used / strip_area:.1f}% of it taken by cells other than taps")
+                     f"{100 * used / strip_area:.1f}% of it taken by cells other than taps and fill")
     report.check("bank stack", max(tops) <= core[3] + 0.01 and core[3] - max(tops) < 1.0,
                  f"stack top {max(tops):.2f} um, core top {core[3]:.2f} um")
 

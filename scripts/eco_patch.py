@@ -671,15 +671,17 @@ class MaskSplit:
         registers = self.layout.anchors()
         added = {cell for cell, (master, _) in self.new.cells.items()
                  if is_anchor(master) and register_key(cell) not in registers}
+        # A new register's own output comes first, ahead of the buffers and inverter pairs that
+        # synthesis hung on it for its other loads.
         new_terms = {}
+        for cell in sorted(added):
+            for _, net in output_pins(self.new, cell):
+                new_terms.setdefault(self.new.value(net), net)
         for cell in new_region:
             for _, net in output_pins(self.new, cell):
                 items = new_support(net)
                 if items and all(item in added for item in items):
                     new_terms.setdefault(self.new.value(net), self.new.root(net))
-        for cell in added:
-            for _, net in output_pins(self.new, cell):
-                new_terms.setdefault(self.new.value(net), net)
 
         # Terms are control nets of the layout, or one new gate on the control registers' outputs.
         terms = [(level, 0, ("net", net), layout.value(net)) for net, level in levels.items()

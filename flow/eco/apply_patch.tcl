@@ -375,6 +375,24 @@ foreach entry $clocks {
   if { $nearest == "NULL" } {
     utl::error FLW 967 "Patch: no register shares the clock of [$flop getName]."
   }
+  # Where the edit asks for it, the flop takes the earliest leaf among the registers within reach
+  # instead, which gives its paths out the clock's lead.
+  if { [info exists ::eco_leaf_reach] } {
+    set earliest ""
+    foreach name [lrange $entry 1 end] {
+      set peer [patch_inst $name]
+      set leaf [[[$peer findITerm CLK] getNet] getName]
+      if { ([dict exists $added_sinks $leaf] && [dict get $added_sinks $leaf] >= 2)
+           || [patch_distance $flop $peer] > $::eco_leaf_reach * [$block getDbUnitsPerMicron] } {
+        continue
+      }
+      set arrival [get_property [get_pins "[$peer getName]/CLK"] arrival_max_rise]
+      if { $earliest eq "" || $arrival < $earliest } {
+        set earliest $arrival
+        set nearest $peer
+      }
+    }
+  }
   set leaf [[$nearest findITerm CLK] getNet]
   patch_connect $flop CLK $leaf
   dict incr added_sinks [$leaf getName]
@@ -415,7 +433,9 @@ foreach entry $clocks {
   }
   patch_connect $flop SI $chain_net
   lappend chain_flops $flop
-  utl::info FLW 969 "Patch: [$flop getName] on the clock of [$nearest getName],\
+  set arrival [get_property [get_pins "[$nearest getName]/CLK"] arrival_max_rise]
+  utl::info FLW 969 "Patch: [$flop getName] on the clock of [$nearest getName]\
+    ([format %.1f $arrival] ps, [format %.1f [expr { [patch_distance $flop $nearest] / double([$block getDbUnitsPerMicron]) }]] um),\
     in the chain after [$before getName]."
 }
 
@@ -432,6 +452,11 @@ foreach name $::eco_new_cells {
       dict set touched [[$iterm getNet] getName] 1
     }
   }
+}
+# The level's barred cells hold for the repair too, where the edit asks for it: the segment's new
+# CONTROL[1] flop came out of it as an SLVT SDFHx4, which the partitions bar for flops.
+if { [info exists ::eco_dont_use] && $::eco_dont_use } {
+  set_dont_use $::env(DONT_USE_CELLS)
 }
 set held {}
 foreach inst [$block getInsts] {
@@ -450,7 +475,7 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 if { [info exists ::eco_repair_buffers] && !$::eco_repair_buffers } {
   repair_design
-  repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp \
+  repair_timing -setup -setup_margin 12 -skip_gate_cloning -skip_pin_swap -skip_last_gasp \
     -skip_buffering
 } else {
   repair_timing -setup -setup_margin 10 -skip_gate_cloning -skip_pin_swap -skip_last_gasp
@@ -458,8 +483,8 @@ if { [info exists ::eco_repair_buffers] && !$::eco_repair_buffers } {
 
 
 # THRESHOLD SWAPS
-# Where the edit asks for it, the base's own cells on paths through new cells under the margin at
-# SS take the SLVT flavor of their master. The flavors share their footprint and pins, so no cell
+# Where the edit asks for it, the base's own gates on paths through new cells under the margin at
+# SS take the SLVT flavor of their master. Flops, latches and clock gates stay in LVT. The flavors share their footprint and pins, so no cell
 # moves and no wire changes, and the cells count as resized.
 set swapped {}
 if { [info exists ::eco_swap_margin] } {
@@ -492,6 +517,9 @@ if { [info exists ::eco_swap_margin] } {
         continue
       }
       set master [[$inst getMaster] getName]
+      if { [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master] } {
+        continue
+      }
       if { ![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster] } {
         continue
       }

@@ -3,8 +3,13 @@
 # limits, because buffers that it added for timing everywhere took the patch over its limit of
 # cells (513 added).
 set ::eco_repair_buffers 0
+set ::eco_dont_use 1
+
+# CONTROL[1] starts operand paths, and its nearest free-running leaf reached it at 313 ps, 48 ps
+# after the operand registers' gated leaves. New flops take the earliest leaf within 40 um.
+set ::eco_leaf_reach 40
 
 # With the limit nearly reached, the last ps of the operand paths come from threshold swaps on
 # the base's cells along them.
-set ::eco_swap_margin 25
+set ::eco_swap_margin 40
 source $::env(FLOW_DIR)/eco/apply_patch.tcl

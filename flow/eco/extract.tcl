@@ -8,7 +8,14 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/6_1_base.def
+# The base layout, or the layout that EXTRACT_DEF names.
+set def $::env(RESULTS_DIR)/6_1_base.def
+set spef $::env(RESULTS_DIR)/6_1_base_rcx.spef
+if { [info exists ::env(EXTRACT_DEF)] } {
+  set def $::env(EXTRACT_DEF)
+  set spef $::env(EXTRACT_SPEF)
+}
+read_def $def
 
 # VIA RESISTANCES
 # The technology LEF gives the cut layers no resistance, and the extractor reads it from the
@@ -29,4 +36,4 @@ if { $vias == 0 } {
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_base_rcx.spef
+write_spef $spef
