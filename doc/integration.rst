@@ -343,8 +343,9 @@ Firmware that serves both steppings should note the following:
   their replies have the unmapped flag clear. The top's config decoder is the
   same in both, and so is every latency.
 
-The ECOs add flops to the scan chains, and the kit's scan flop has only an
-inverted output, so each new flop also turns the polarity of its chain.
+The ECOs add flops to the scan chains and the segment's removes one, and the
+kit's scan flop has only an inverted output, so an odd change in a chain's
+length also turns its polarity.
 B0's chains, traced from the final netlists by ``scripts/scan_chains.py``:
 
 .. list-table::
@@ -354,35 +355,35 @@ B0's chains, traced from the final netlists by ``scripts/scan_chains.py``:
      - Lies in
      - Flops, A0
      - Flops, B0
-     - Inverted in B0
+     - Inverted, A0 / B0
    * - 0, 2, 4, 6
      - ``u_segment0`` to ``u_segment3``, the first chain of each
      - 5,415
-     - 5,416 (``CONTROL[1]``)
-     - no
+     - 5,419
+     - yes / yes
    * - 1, 3, 5, 7
      - ``u_segment0`` to ``u_segment3``, the second chain of each
      - 5,415
      - 5,415
-     - yes
+     - yes / yes
    * - 8
      - ``u_tracker``
      - 1,552
      - 1,554
-     - no
+     - no / no
    * - 9
      - ``u_tracker``
      - 1,552
      - 1,563
-     - yes
+     - no / yes
    * - 10, 11
      - the top's own registers
      - 884
      - 884
-     - no
+     - no / no
 
-Test patterns for A0 therefore do not load a B0 part: chain lengths and the
-polarity of chains 0, 2, 4, 6 and 9 differ.
+Test patterns for A0 therefore do not load a B0 part: the lengths of chains
+0, 2, 4, 6, 8 and 9 and the polarity of chain 9 differ.
 
 Hand-off views
 --------------

@@ -424,6 +424,28 @@ inputs.
      - 0
      - 588.06 x 294.03 um, 143,267 um2 cells with the partitions; 1,205 hold cells
      - The top's hold cells
+   * - B0-3
+     - 86cee2b with the B0 patches
+     - ce_segment
+     - B0 ECO on R15's routed segment with the side flags registered, GDS, whole sign-off (OPEN: equiv, 191 registers undecided, listed as a tool row; setup +1.2 ps at sign-off)
+     - -7.8
+     - -8.7
+     - +8.9
+     - none in the ECO's reroute
+     - 0
+     - 131.06 x 259.95 um, 17,254 um2 cells
+     - B0 layout ECOs on the routed partitions
+   * - B0-4
+     - 86cee2b with the B0 patches
+     - ce_tracker, wismar_ce
+     - the tracker's B0 ECO rebuilt on R15's tracker, and the top's B0 variant on R16's top with B0-3's and B0-4's partitions, GDS, whole sign-off of both (OPEN: equiv of the tracker, listed; the top open on its partitions)
+     - +4.7 (tracker), +45.5 (top)
+     - 0
+     - +6.0 (tracker), +5.2 (top)
+     - none in the ECO's reroute; the top's ECO stage made no edit
+     - 0
+     - 22.25 x 259.95 um, 3,627 um2 cells; 588.06 x 294.03 um, 143,267 um2 cells with the partitions
+     - B0 at the top
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

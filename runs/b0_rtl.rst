@@ -39,9 +39,12 @@ count from 1 to 7, but A0 only reaches the odd counts, and whether its netlist
 kept the even entries was not checked.
 The 115 cells that the window gains below are what the layout ECO has to add
 either way.
-``symmetric_window`` is bit 1 of the existing ``CONTROL`` register, so its
-flop sits behind that register's clock gate and is wired through
-``ce_segment`` and ``ce_smoothing_sweep`` to the window.
+``symmetric_window`` is bit 1 of the existing ``CONTROL`` register. Its flop
+at first sat behind that register's clock gate. The layout ECO later moved it
+to a flop of its own on the free-running clock, and registered the side flags
+of distances 2 and 3 beside the null flags (four flops), because the masks
+missed setup on A0's routed segment (run record B0 layout ECOs on the routed
+partitions). The figures of this record are from the first form.
 
 The pilot-loss flag and its threshold are plain registers on ``clk_bb`` with
 a hold multiplexer, next to the other tracker registers, because the ECO may

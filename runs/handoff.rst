@@ -178,9 +178,13 @@ and two of 884 at the top, 48,192 flops in all.
 Both revisions
 --------------
 
-Run B0-3 built both hand-offs from one build folder: A0 from the layouts of
-R15 (``make handoff``) and B0 from the B0 ECOs of the partitions and the
-top's B0 variant (``make handoff REVISION=B0``, run record B0 at the top).
+Both hand-offs were first built from one build folder: A0 from the layouts of
+R15 (``make handoff``) and B0 from the first B0 layouts, with the segment's ECO
+of commit 9674dc5, which missed setup, and the top's B0 variant on R15's top.
+The figures below are from that build. B0's hand-off was built again on the
+final B0 layouts of runs B0-3 and B0-4 (``make handoff REVISION=B0``, 2
+threads, 3 minutes, 788 MB, every check passed), whose figures were not read
+again.
 Before this, ``REVISION=B0`` still read A0's layouts and views unless every
 input was named on the command line, and the target did not build a missing
 GDS, such as the top's A0 GDS, which this build folder did not hold. The
@@ -219,8 +223,7 @@ an error. None of the 36 SDC files sources the sign-off command's files.
      - the same file
 
 The top's B0 netlist and DEF are A0's, because the top's ECO stage added no
-cell on B0's views. B0's segment layout misses setup and its equivalence is
-not proved, so B0's hand-off is not of a signed-off layout.
+cell on B0's views.
 
 Open
 ----

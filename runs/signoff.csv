@@ -14,6 +14,22 @@ ce_segment,setup_slack_ns,0.021682
 ce_segment,synth_cells,66458
 ce_segment,timed_endpoints,44960
 ce_segment,wire_length_um,565267
+ce_segment-b0,bench_full_band_ltf_latency_cycles,21
+ce_segment-b0,bench_ltf_latency_cycles,20
+ce_segment-b0,bench_symbol_cycles,4095
+ce_segment-b0,cell_area_um2,11529.4
+ce_segment-b0,core_area_um2,33201.5
+ce_segment-b0,die_area_um2,34069
+ce_segment-b0,eco_cells,393
+ce_segment-b0,excepted_endpoints,0
+ce_segment-b0,exceptions,2
+ce_segment-b0,hold_slack_ns,0.008496
+ce_segment-b0,period_ns,0.8928
+ce_segment-b0,power_mw,32.6695
+ce_segment-b0,setup_slack_ns,0.001176
+ce_segment-b0,synth_cells,66644
+ce_segment-b0,timed_endpoints,44978
+ce_segment-b0,wire_length_um,579638
 ce_tracker,bench_full_band_ltf_latency_cycles,21
 ce_tracker,bench_ltf_latency_cycles,20
 ce_tracker,bench_symbol_cycles,4095
@@ -40,11 +56,11 @@ ce_tracker-b0,excepted_endpoints,0
 ce_tracker-b0,exceptions,2
 ce_tracker-b0,hold_slack_ns,0.00627
 ce_tracker-b0,period_ns,0.8928
-ce_tracker-b0,power_mw,0.749407
+ce_tracker-b0,power_mw,0.749822
 ce_tracker-b0,setup_slack_ns,0.012688
 ce_tracker-b0,synth_cells,21689
 ce_tracker-b0,timed_endpoints,12928
-ce_tracker-b0,wire_length_um,113298
+ce_tracker-b0,wire_length_um,113299
 wismar_ce,bench_full_band_ltf_latency_cycles,21
 wismar_ce,bench_ltf_latency_cycles,20
 wismar_ce,bench_symbol_cycles,4095
@@ -61,3 +77,20 @@ wismar_ce,setup_slack_ns,0.055374
 wismar_ce,synth_cells,4054
 wismar_ce,timed_endpoints,9572
 wismar_ce,wire_length_um,198133
+wismar_ce-b0,bench_full_band_ltf_latency_cycles,21
+wismar_ce-b0,bench_ltf_latency_cycles,20
+wismar_ce-b0,bench_symbol_cycles,4095
+wismar_ce-b0,cell_area_um2,1162.83
+wismar_ce-b0,core_area_um2,171007
+wismar_ce-b0,die_area_um2,172907
+wismar_ce-b0,eco_cells,0
+wismar_ce-b0,excepted_endpoints,4
+wismar_ce-b0,exceptions,6
+wismar_ce-b0,hold_slack_ns,0.003652
+wismar_ce-b0,max_delays_ns,0.4464
+wismar_ce-b0,period_ns,0.8928
+wismar_ce-b0,power_mw,133.703
+wismar_ce-b0,setup_slack_ns,0.055309
+wismar_ce-b0,synth_cells,4054
+wismar_ce-b0,timed_endpoints,9572
+wismar_ce-b0,wire_length_um,198133

@@ -83,7 +83,9 @@ start = "build/pnr/wismar_ce/final.v"
 keep = ["ports", "logic", "clock_tree"]
 reason = "the top's B0 layout is A0's final layout with hold cells added for B0's partition views"
 
+# A netlist start gives no cells_moved, so the goal counts the cells added. The stage moves none
+# of A0's cells: it locks them around its detailed placement.
 [[goal]]
 figure = "eco_cells"
-value = "cells_added + cells_moved"
+value = "cells_added"
 max = 150

@@ -11,13 +11,16 @@ slope that a pilot tracker measures. It runs on one clock, `clk_bb` at
 smoothing in the segments and a pilot-loss flag in the tracker as ECOs on
 A0's routed layouts.
 
-**A0 is signed off; B0 is not, and release 1.0 has not been made.** The clean
-build R15 (commit d5b2c83) gives `SIGNOFF PASS` on every level of A0, and
-every project script passes. B0's tracker passes all but one tool-listed
-check, and B0's segment misses setup (see Status). The top's flow has changed
-since R15: R16 laid out the top alone again on R15's partitions, and it
-passes its whole sign-off, but no clean build of every level has run with
-this flow.
+**A0 is signed off, B0 is not signed off, and release 1.0 has not been
+made.** The clean build R15 (commit d5b2c83) gives `SIGNOFF PASS` on every
+level of A0, and every project script passes. The top's flow has changed
+since: R16 laid out the top alone again on R15's partitions and passes its
+whole sign-off, but no clean build of every level has run with this flow. B0's
+partitions pass every sign-off check but equiv, which leaves registers
+undecided and stands in `signoff/pending` as a fault of the command, and
+B0's top ends open only because its partitions do (runs B0-3 and B0-4).
+B0's sign-off is therefore not a pass, and neither revision's figures come
+from one clean build of this commit.
 
 ![Routed top, run R15](runs/wismar_ce_routed.png)
 
@@ -26,41 +29,40 @@ this flow.
 A0's figures come from run R15: one `make signoff` from a fresh clone of
 commit d5b2c83 (RTL of commit 86cee2b), which rebuilt every level to GDS,
 ran the sign-off command on each and every project script in 1 hour 58
-minutes (run record Clean sign-off of A0). Setup and hold are the sign-off
-command's, with extracted parasitics at the slow (SS), typical and fast (FF)
-corners in both modes. B0's figures come from the tracker's layout ECO and
-whole sign-off run on R14's routed tracker, which equals R15's (run B0-2,
-commit c5c5295), from the segment's ECO on R15's routed segment (run
-record B0 layout ECOs on the routed partitions) and from the B0 benches
-(commit 5a56a76). Figures marked R16 are the top's, laid out again on R15's
-partitions and signed off whole (run record The top's hold cells). The runs
-are described in `runs/`.
+minutes (run record Clean sign-off of A0). Figures marked R16 are the top's,
+laid out again on R15's partitions and signed off whole (run record The top's
+hold cells). B0's figures come from runs B0-3 (the segment's layout ECO on
+R15's segment) and B0-4 (the tracker's and the top's, on R15's tracker and
+R16's top), each with a whole sign-off run, from commit a27a81c (run records
+B0 layout ECOs on the routed partitions and B0 at the top). Setup and hold are
+the sign-off command's, with extracted parasitics at the slow (SS), typical
+and fast (FF) corners in both modes. The runs are described in `runs/`.
 
 | Target | Specification | A0, measured (R15) | B0, measured (run) |
 |---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps (R16) | tracker +12.7 ps (B0-2); segment -74.8 ps by the flow's report (miss); top not run |
-| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps (R16) | tracker +6.3 ps (B0-2); segment +6.8 ps by the flow's report |
-| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`, R16) | not run |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps (R16) | segment +1.2 ps, tracker +12.7 ps, top +55.3 ps |
+| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps (R16) | segment +8.5 ps, tracker +6.3 ps, top +3.7 ps |
+| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`, R16) | setup +1.17 ps (segment), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing-b0`, B0-4) |
 | Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
 | Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 535 ps (R16); largest port register offset 16.1 ps (top, R16) | tree frozen |
-| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205 (R16): 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | not laid out |
+| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205 (R16): 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | 1,205, the ECO stage added none |
 | SRAM input hold buffers | under 100 a segment | 13 | unchanged |
 | Tone bus input delay | 330 ps | in the constraints, met | as A0 |
 | Matrix bus output delay | 400 ps | in the constraints, met | as A0 |
-| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 3.2% (top, R16) | not checked |
+| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 3.2% (top, R16) | 23.8%, 22.8%, 3.2%; no SLVT flop |
 | Utilization at the floorplan | segment 46%, tracker 58% | 46.13% of the segment's fixed core, 58.0% (`make check-LEVEL`) | frozen |
 | Channels between partitions | at most 12 um | 6.70 to 7.18 um | frozen |
 | Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | as A0 (B0-2) |
-| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.10 / 0.10% (VDD / VSS); top and segment 1.72 / 1.76% (`make ir-share`) | tracker passes (B0-2); top not run |
-| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) | tracker's and segment's chains pass; top not run |
+| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.10 / 0.10% (VDD / VSS); top and segment 1.72 / 1.76% (`make ir-share`) | top 1.27 / 1.33%, segment 0.46%, tracker 0.10%; top and segment 1.72 / 1.76% (`make ir-share-b0`) |
+| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) | all 12 pass (5,419 / 5,415, 1,554 / 1,563 and 884 flops) |
 | Pilot loop | at most 74 cycles | 56 cycles | not run |
 | Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band | 20 and 21 (B0 benches) |
 | Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) | 4,095 (B0 benches) |
 | Power-up outputs | no unknown control output after reset | none (`make reset-check`) | not run |
-| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
-| Equivalence of the final netlist | proved | every level (sign-off) | tracker proved by the equivalence checker, sign-off's equiv undecided on 2 registers (tool row); segment not proved |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | tracker 116 added, 0 moved (B0-2); segment 344 added, no A0 cell moved |
+| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | pass at every level (B0-3, B0-4); the earlier B0 benches gave segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.7 / 98.5% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16 (B0-3, B0-4), top 30 / 20 (B0-4) |
+| Equivalence of the final netlist | proved | every level (sign-off) | top proved by sign-off; partitions: sign-off's equiv leaves 191 (segment) and 2 (tracker) registers undecided (tool rows), a register-by-register simulation finds no difference, the equivalence checker proves the tracker and gives no answer on the segment |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 116 added, top 0; none moved |
 
 ### Cells: estimates against measured
 
@@ -80,80 +82,69 @@ cut to reach a size.
 
 ## Status
 
-A0's figures above are from R15 (commit d5b2c83), and the top's from R16
-where marked. This commit adds the run records, the B0 sign-off
-configurations and the segment's B0 ECO script, and the top's flow of R16.
+A0's figures above are from R15 (commit d5b2c83), the top's from R16 where
+marked, and B0's from B0-3 and B0-4 (commit a27a81c). This commit adds their
+run records.
 
 Closed:
 
 * A0 is signed off from one clean build: `make signoff` in a fresh clone of
   commit d5b2c83 (R15) rebuilt every level to GDS, gave `SIGNOFF PASS` on the
-  segment, the tracker and the top, and every project script passed (reset
-  check, pilot loop, SLVT and floorplan checks, scan shift through 12 chains,
-  clock report, flat timing, IR share). The partitions' runs go side by side
-  while the top is laid out, then the top's run (segment 37 min, tracker 26
-  min, top 62 min, 1 hour 58 minutes in all, 12.4 GB at the most).
-* The outlines meet the specification's die-area goals: the segment's outline
-  is fixed at 131.06 x 259.95 um, and the floorplan check holds the
-  synthesized netlist to 46% of its core (46.13%).
+  segment, the tracker and the top, and every project script passed. The
+  partitions' runs go side by side while the top is laid out, then the top's
+  run (1 hour 58 minutes in all, 12.4 GB at the most).
 * The top's hold cells are 1,205 in R16 (1,175 repair, 22 patch, 8 ECO),
-  under the target of 1,294. R15's rise to 1,431 came mostly from input
-  stages 2 and 3 sharing one delay chain after the outline change. Each
-  input stage's clock gate now has its own chain, and the ECO stage times the
-  routed top on sign-off's extraction with a guard taken from the clock
-  offsets measured on the layout (run record The top's hold cells).
-* The top's ECO stage has a slew guard. R14 failed the slew limit at eleven
-  scan enable pins (325 ps against 320 ps), which the layout's timer did not
-  see while case analysis held scan_en (run record Clean sign-off of A0).
-* The top's clock tree is designed from the floorplan
-  (`flow/wismar_ce/clock_trunk.tcl`): a trunk along the south strip with one
-  tap per partition and the top's registers balanced below each tap against
-  the partition's insertion (run record The top's clock distribution).
-* The segment's banks each have a clock buffer at their pin: 13 hold buffers
-  in front of the bank inputs, against 325 in R9 (run record SRAM clock
-  buffers at the banks).
-* IR drop is fed where the chip and the top connect (`signoff/LEVEL.feeds.toml`,
-  `make feed-points`), and every level stays within its 1.5% (run record IR
-  drop fed where the levels connect).
-* The equivalence job runs with the reference's unknowns free, after the RTL
-  change named in the plan's section RTL freeze; surviving mutants got better
-  tests (run record Mutant survivors); `make ci` runs its parts side by side
-  (630 s in a clean clone of commit 9674dc5 with an empty `HOME`, on an
-  otherwise idle machine); every row of the runs table gives its figures.
-* B0: the specification of both ECOs (plan and interface document, section
-  B0 stepping), the reference model's revision setting, 19 B0 cases, the RTL
-  and testbench patches in `eco/b0/` (`make b0-sources`), and benches that
-  pass coverage and mutants at every level on B0's RTL.
-* B0's tracker: its layout ECO (116 cells added, none moved) passes 27 checks
-  of its whole sign-off run (`make signoff-ce_tracker-b0`), with the frozen
-  table generated from the patch (`make frozen-lists`).
-* The hand-off target (`make handoff`) builds a revision's GDS, LEF, Liberty,
-  netlists, SPEF and numeric constraints into `build/handoff/REVISION`. The
-  integration notes give what the chip top needs.
+  under the target of 1,294. Each input stage's clock gate has its own delay
+  chain, and the ECO stage times the routed top on sign-off's extraction with
+  a hold guard taken from the clock offsets measured on the layout (run
+  record The top's hold cells). R16 passes its whole sign-off, flat timing,
+  IR share and scan shift.
+* The outlines meet the die-area goals; the segment's banks have 13 input
+  hold buffers; IR drop is fed where the levels connect; the top's clock
+  tree is designed from the floorplan; `make ci` runs its parts side by side.
+* B0's specification, model, cases and RTL and testbench patches
+  (`eco/b0/`), with benches that pass coverage and mutants at every level.
+* B0's segment ECO (`make eco-b0-ce_segment`) meets setup at sign-off by
+  1.2 ps in 393 cells, none of A0's cells moved. The window's side flags are
+  registered beside the null flags and `CONTROL[1]` has a flop of its own,
+  so the new masks start at registers, and A0's gates on the patch's paths
+  take SLVT in place. Its whole sign-off run passes every check but equiv.
+* B0's tracker ECO (116 cells) passes every check of its whole run but
+  equiv. B0's top (`signoff/wismar_ce-b0.toml`) passes 29 checks, its
+  ECO stage needed no cell, and it ends open only on its partitions' rows
+  (`levels`).
+* B0's project scripts: layout checks, scan shift through all 12 chains and
+  the register-by-register comparison of both partitions pass, and so do
+  flat timing (setup +1.17 ps, hold +3.65 ps at FF) and the IR share on B0
+  (1.72 / 1.76%).
+* The hand-off of both revisions (`make handoff`, `make handoff REVISION=B0`),
+  and the integration notes' register and scan-chain differences between A0
+  and B0.
 
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
-* A clean build of every level with the top's flow of R16 has not run, so
-  A0's sign-off from one clean build stands on R15's flow.
-* At the top, about 100 repair cells serve segment to pilot stage paths,
-  where the north strip trails the mean at FF, and 124 stand on output paths
-  that have hold slack by the common clock path. R13 had 54 and 71 such
-  cells (run record The top's hold cells, section Not fixed).
+* No clean build of every level has run with the top's flow of R16 and the
+  B0 ECOs of this commit, so neither A0's nor B0's sign-off comes from one
+  clean build of this commit, and `make signoff` has not run whole over both
+  revisions. Release 1.0 (`signoff run --release`) has not been made.
+* Sign-off's equiv leaves 191 registers of the B0 segment and 2 of the B0
+  tracker undecided, because B0's synthesis maps arithmetic that the ECOs
+  keep with other cells than A0's layout has. The rows in `signoff/pending`
+  mark them as faults of the sign-off command; `make compare-b0-LEVEL`, a
+  simulation and not a proof, stands in.
+* The equivalence checker gives no answer on the B0 segment (no relation
+  between the registers found), so the segment's ECO is not proved equal to
+  B0's RTL.
+* The B0 segment's setup margin at sign-off is 1.2 ps, and the layout's own
+  report reads -7.8 ps on the router's extraction.
+* The B0 tracker's ECO repair ran without the partition's list of barred
+  cells, so its layout holds 38 fractional-drive cells that the partition's
+  flow bars. No check fails on them.
+* At the top, about 100 repair cells serve segment to pilot stage paths and
+  124 stand on output paths (run record The top's hold cells, Not fixed).
 * Seven mutant survivors change a partition's own ports but no value at the
-  block's pins; a bench of a partition alone would see them.
-* B0's tracker: sign-off's equiv leaves two multiplier product registers
-  undecided, because B0's synthesis maps that multiplier differently from
-  the A0 cells that the ECO keeps. The equivalence checker proves the netlist
-  equal to B0's RTL (`make equiv-b0-ce_tracker`). The row in
-  `signoff/pending` is marked as a fault of the sign-off command.
-* B0's segment: the ECO (`make eco-b0-ce_segment`) now fits in 344 cells
-  with A0's cells locked, but misses setup at SS by 74.8 ps in the flow's
-  report (38.7 ps at a scratch sign-off of an earlier variant), and its
-  equivalence is not proved (run record B0 layout ECOs on the routed
-  partitions).
-* B0's top (`signoff/wismar_ce-b0.toml`), `make signoff-b0`, the B0 project
-  scripts and B0's hand-off have not run whole, since they need the segment.
-* Release 1.0: not made, since B0 is not signed off at every level.
+  block's pins.
+* The pilot loop and the reset check run on A0's RTL only.
 
 The team's tools are named, with their versions and the steps they run, in
 `tools/README.rst`.
@@ -174,10 +165,10 @@ names with their versions and steps. Results go to `build/`.
 | `make synth` | synthesis of every level |
 | `make gds-LEVEL` | placement, clock tree, routing, the level's ECO if it has one (`flow/eco/`) and GDS of one level |
 | `make views-PARTITION` | the abstract and the slow, typical and fast Liberty views of a routed partition |
-| `make signoff` | every level to GDS, then the sign-off command on each (partitions side by side, then the top) and the project's checks; needs `/usr/bin/time` |
+| `make signoff` | both revisions: every level of A0 to GDS, the sign-off command on each (partitions side by side, then the top) and the project's checks, then B0's ECOs, sign-off and checks (`signoff-a0`, `signoff-b0`); needs `/usr/bin/time` |
 | `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
-| `make handoff [REVISION=A0]` | a revision's hand-off views into `build/handoff/REVISION` |
-| `make b0-sources`, `make eco-b0-PARTITION`, `make equiv-b0-PARTITION`, `make scan-shift-b0-PARTITION` | B0's patched sources, a partition's B0 layout ECO, its equivalence with B0's RTL and its scan shift |
+| `make handoff [REVISION=A0 or B0]` | a revision's hand-off views into `build/handoff/REVISION` |
+| `make b0-sources`, `make eco-b0-PARTITION`, `make equiv-b0-PARTITION`, `make compare-b0-PARTITION`, `make scan-shift-b0-PARTITION` | B0's patched sources, a partition's B0 layout ECO, its equivalence with B0's RTL, its register-by-register simulation against B0's synthesis, and its scan shift |
 | `make frozen-lists`, `make signoff-PARTITION-b0`, `make eco-b0-wismar_ce`, `make signoff-wismar_ce-b0`, `make signoff-b0` | the generated `[frozen]` tables of B0, a level's B0 sign-off, the top's B0 variant, and B0's whole sign-off with its scripts |
 | `make scan-shift-LEVEL`, `make flat-timing`, `make clock-report-LEVEL`, `make ir-share`, `make layout-checks-LEVEL` | the project's checks on the layout |
 | `make pilot-loop`, `make reset-check` | the pilot loop latency and the four-state reset check |
