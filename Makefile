@@ -362,30 +362,65 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 	$(PYTHON) scripts/check_floorplan.py $*
 
 # FULL SIGN-OFF
-# Every level of both revisions from its sources to GDS, the sign-off command on each, and the
-# project's checks. It runs outside CI. A0 comes first, and B0's ECOs then start from A0's
-# routed layouts. Within a revision the partitions are built first. Their sign-off runs then go
-# side by side while the top is laid out. The top's run starts once both have ended, because
-# its power, IR drop and levels checks read the partitions' own runs (in R13, started beside
-# them, it found neither). Each run's wall time and peak memory go to build/signoff/NAME.time.
-# A failing step does not stop the others, and the target fails at the end if any step failed.
+# Every level of both revisions from its sources to GDS, the sign-off command on each, the
+# project's checks, and then each level's release run. It runs outside CI. A0 comes first, and
+# B0's ECOs then start from A0's routed layouts. Within a revision the partitions are built first.
+# Their sign-off runs then go side by side while the top is laid out. The top's run starts once
+# both have ended, because its power, IR drop and levels checks read the partitions' own runs (in
+# R13, started beside them, it found neither). Each run's wall time and peak memory go to
+# build/signoff/NAME.time. A failing step does not stop the others, and the target fails at the
+# end if any step failed.
 #
-# Only one revision runs at a time. The partitions' runs (9 and 4 jobs) and the top's layout
+# Only one revision is built at a time. The partitions' runs (9 and 4 jobs) and the top's layout
 # (2 threads) share the machine's 15 cores, and the top's run then takes 14. Memory peaks at
 # about 14 GB in either phase (R15 and B0-3: segment 8.4 and 8.8 GB, tracker 3.8 GB, top 12.4
 # and 12.6 GB), well within 40 GB.
+#
+# RELEASE RUNS
+# With RELEASE = 1 (as `make signoff` sets it), each level's `signoff run --release` follows its
+# own sign-off run and compares its figures with runs/signoff.csv, which that run has just
+# written. The release runs go into build/signoff/release/NAME, so that the levels checks of the
+# tops still read the partitions' sign-off runs. They use the cores that the tops' runs leave
+# (those ran at 8.5 to 10 cores of 15): the partitions' release runs beside their revision's top
+# run, and A0's top beside B0's build. With fewer jobs than the sign-off runs they add at most
+# about 20 GB to the 14 GB of either phase.
 SIGNOFF_JOBS_ce_segment ?= 9
 SIGNOFF_JOBS_ce_tracker ?= 4
 SIGNOFF_JOBS_wismar_ce ?= 14
 SIGNOFF_LAYOUT_THREADS ?= 2
 measure = /usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
 
+RELEASE ?= 0
+RELEASE_DIR := $(SIGNOFF_DIR)/release
+RELEASE_JOBS_ce_segment ?= 6
+RELEASE_JOBS_ce_tracker ?= 3
+RELEASE_JOBS_wismar_ce ?= 8
+release_start = if [ "$(RELEASE)" = 1 ]; then mkdir -p $(RELEASE_DIR); \
+	$(MAKE) release-$(1) > $(RELEASE_DIR)/$(1).log 2>&1 & release_pids="$$release_pids $$!"; fi
+release_wait = for pid in $$release_pids; do wait $$pid || status=1; done
 .PHONY: signoff-a0
+signoff: RELEASE := 1
 signoff:
-	status=0; \
-	$(MAKE) signoff-a0 || status=1; \
-	$(MAKE) signoff-b0 || status=1; \
+	status=0; release_pids=""; \
+	$(MAKE) signoff-a0 RELEASE=1 || status=1; \
+	$(call release_start,wismar_ce); \
+	$(MAKE) signoff-b0 RELEASE=1 || status=1; \
+	$(release_wait); \
+	release_pids=""; \
+	$(call release_start,wismar_ce-b0); \
+	$(release_wait); \
+	echo "== release runs"; \
+	for name in $(LEVELS) $(addsuffix -b0,$(LEVELS)); do \
+		echo "$$name: $$(tail -n 1 $(RELEASE_DIR)/$$name.log 2>/dev/null || echo 'no release run')"; \
+	done; \
 	exit $$status
+
+# One level's release run, on the layout that its sign-off run judged.
+.PHONY: $(addprefix release-,$(LEVELS) $(addsuffix -b0,$(LEVELS)))
+$(addprefix release-,$(LEVELS) $(addsuffix -b0,$(LEVELS))): release-%:
+	mkdir -p $(RELEASE_DIR)
+	$(call measure,release-$*) signoff run signoff/$*.toml --release \
+		-j $(RELEASE_JOBS_$(firstword $(subst -, ,$*))) --out $(RELEASE_DIR)/$*
 
 signoff-a0:
 	command -v /usr/bin/time >/dev/null || { echo "signoff: /usr/bin/time is missing"; exit 1; }
@@ -397,6 +432,9 @@ signoff-a0:
 	$(MAKE) gds-wismar_ce TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS) && $(MAKE) feed-points-check; top_status=$$?; \
 	wait $$segment_pid || status=1; \
 	wait $$tracker_pid || status=1; \
+	release_pids=""; \
+	$(call release_start,ce_segment); \
+	$(call release_start,ce_tracker); \
 	if [ $$top_status -eq 0 ]; then \
 		$(MAKE) signoff-wismar_ce > $(SIGNOFF_DIR)/wismar_ce.log 2>&1 || status=1; \
 	else \
@@ -404,6 +442,7 @@ signoff-a0:
 	fi; \
 	for level in $(LEVELS); do echo "== $$level"; tail -n 30 $(SIGNOFF_DIR)/$$level.log; done; \
 	$(MAKE) -k signoff-scripts || status=1; \
+	$(release_wait); \
 	exit $$status
 
 # The partitions' runs start before the top is built, on the committed feed points. Once the top
@@ -690,6 +729,9 @@ signoff-b0:
 	$(MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS); top_status=$$?; \
 	wait $$segment_pid || status=1; \
 	wait $$tracker_pid || status=1; \
+	release_pids=""; \
+	$(call release_start,ce_segment-b0); \
+	$(call release_start,ce_tracker-b0); \
 	if [ $$top_status -eq 0 ]; then \
 		$(MAKE) signoff-wismar_ce-b0 > $(SIGNOFF_DIR)/wismar_ce-b0.log 2>&1 || status=1; \
 	else \
@@ -697,4 +739,5 @@ signoff-b0:
 	fi; \
 	for level in $(LEVELS); do echo "== $$level-b0"; tail -n 30 $(SIGNOFF_DIR)/$$level-b0.log; done; \
 	$(MAKE) -k signoff-b0-scripts || status=1; \
+	$(release_wait); \
 	exit $$status

@@ -571,7 +571,12 @@ foreach name $::eco_new_cells {
 foreach entry $rewires {
   lappend hold_pins "[lindex $entry 0]/[lindex $entry 1]"
 }
+# The top allows the hold cells HB*xp67; a partition bars every fractional-drive cell, and its
+# edit names the cell that its own flow repairs hold with (::eco_hold_cell).
 set hold_cell HB2xp67_ASAP7_75t_L
+if { [info exists ::eco_hold_cell] } {
+  set hold_cell $::eco_hold_cell
+}
 set hold_buffers 0
 for { set round 0 } { $round < 3 } { incr round } {
   set patched 0
