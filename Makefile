@@ -714,7 +714,18 @@ layout-checks-b0-wismar_ce: build/pnr/wismar_ce/b0/final.v
 	$(PYTHON) scripts/check_floorplan.py wismar_ce build/pnr/wismar_ce/b0/final.def \
 		$(foreach partition,$(PARTITIONS),--lef build/pnr/$(partition)/b0/views/$(partition).lef)
 
-signoff-b0-scripts: $(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix compare-b0-,$(PARTITIONS)) \
+# The reset check and the pilot loop on B0's patched RTL and testbench, the loop with B0's
+# workload case.
+.PHONY: reset-check-b0 pilot-loop-b0
+reset-check-b0: $(B0_DIR)/sources.done
+	TB_DIR=$(B0_DIR)/tb WORK_DIR=build/tb/b0/reset_check tools/reset_check.sh $(B0_DIR)/rtl
+
+pilot-loop-b0: $(B0_DIR)/sources.done
+	PILOT_CASE=b0_workload TB_DIR=$(B0_DIR)/tb WORK_DIR=build/tb/b0/pilot_loop \
+		tools/pilot_loop_latency.sh tests/cases $(B0_DIR)/rtl
+
+signoff-b0-scripts: reset-check-b0 pilot-loop-b0 \
+	$(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix compare-b0-,$(PARTITIONS)) \
 	$(addprefix layout-checks-b0-,$(LEVELS)) \
 	scan-shift-b0-wismar_ce flat-timing-b0 ir-share-b0
 
