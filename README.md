@@ -165,13 +165,13 @@ names with their versions and steps. Results go to `build/`.
 | `make synth` | synthesis of every level |
 | `make gds-LEVEL` | placement, clock tree, routing, the level's ECO if it has one (`flow/eco/`) and GDS of one level |
 | `make views-PARTITION` | the abstract and the slow, typical and fast Liberty views of a routed partition |
-| `make signoff` | both revisions: every level of A0 to GDS, the sign-off command on each (partitions side by side, then the top) and the project's checks, then B0's ECOs, sign-off and checks (`signoff-a0`, `signoff-b0`); needs `/usr/bin/time` |
+| `make signoff` | both revisions: every level of A0 to GDS, the sign-off command on each (partitions side by side, then the top) and the project's checks, then B0's ECOs, sign-off and checks (`signoff-a0`, `signoff-b0`), with each level's release run (`make release-NAME`, into `build/signoff/release/NAME`) started once its sign-off run has recorded its figures; needs `/usr/bin/time` |
 | `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
 | `make handoff [REVISION=A0 or B0]` | a revision's hand-off views into `build/handoff/REVISION` |
 | `make b0-sources`, `make eco-b0-PARTITION`, `make equiv-b0-PARTITION`, `make compare-b0-PARTITION`, `make scan-shift-b0-PARTITION` | B0's patched sources, a partition's B0 layout ECO, its equivalence with B0's RTL, its register-by-register simulation against B0's synthesis, and its scan shift |
 | `make frozen-lists`, `make signoff-PARTITION-b0`, `make eco-b0-wismar_ce`, `make signoff-wismar_ce-b0`, `make signoff-b0` | the generated `[frozen]` tables of B0, a level's B0 sign-off, the top's B0 variant, and B0's whole sign-off with its scripts |
 | `make scan-shift-LEVEL`, `make flat-timing`, `make clock-report-LEVEL`, `make ir-share`, `make layout-checks-LEVEL` | the project's checks on the layout |
-| `make pilot-loop`, `make reset-check` | the pilot loop latency and the four-state reset check |
+| `make pilot-loop`, `make reset-check`, `make pilot-loop-b0`, `make reset-check-b0` | the pilot loop latency and the four-state reset check, on A0's and on B0's sources |
 | `make equiv-LEVEL`, `make equiv-placed-LEVEL` | the equivalence checker on a netlist |
 | `python3 model/make_cases.py`, `python3 model/make_cases_b0.py` | A0's and B0's test cases from the reference model |
 
