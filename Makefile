@@ -367,28 +367,33 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 # B0's ECOs then start from A0's routed layouts. Within a revision the partitions are built first.
 # Their sign-off runs then go side by side while the top is laid out. The top's run starts once
 # both have ended, because its power, IR drop and levels checks read the partitions' own runs (in
-# R13, started beside them, it found neither). Each run's wall time and peak memory go to
-# build/signoff/NAME.time. A failing step does not stop the others, and the target fails at the
-# end if any step failed.
+# R13, started beside them, it found neither). Each run's wall time and largest process go to
+# build/signoff/NAME.time, and the peak of the resident memory of the run's whole process tree,
+# sampled every 2 s, to build/signoff/NAME.memory (scripts/peak_memory.py). A failing step does
+# not stop the others, and the target fails at the end if any step failed.
 #
 # Only one revision is built at a time. The partitions' runs (9 and 4 jobs) and the top's layout
-# (2 threads) share the machine's 15 cores, and the top's run then takes 14. Memory peaks at
-# about 14 GB in either phase (R15 and B0-3: segment 8.4 and 8.8 GB, tracker 3.8 GB, top 12.4
-# and 12.6 GB), well within 40 GB.
+# (2 threads) share the machine's 15 cores, and the top's run then takes 14. The .time files give
+# the largest single process of a run (R17: segment 10.0 GB, tracker 3.8 GB, top 12.8 GB), not
+# what the run holds at once: in R17 a release run of the B0 segment held 15.3 GB in all with 6
+# jobs, A0's top 11.2 GB with 8, and the B0 tracker's 4.2 GB with 3.
 #
 # RELEASE RUNS
 # With RELEASE = 1 (as `make signoff` sets it), each level's `signoff run --release` follows its
 # own sign-off run and compares its figures with runs/signoff.csv, which that run has just
 # written. The release runs go into build/signoff/release/NAME, so that the levels checks of the
-# tops still read the partitions' sign-off runs. They use the cores that the tops' runs leave
-# (those ran at 8.5 to 10 cores of 15): the partitions' release runs beside their revision's top
-# run, and A0's top beside B0's build. With fewer jobs than the sign-off runs they add at most
-# about 20 GB to the 14 GB of either phase.
+# tops still read the partitions' sign-off runs. They use the cores that the tops' runs leave:
+# the partitions' release runs beside their revision's top run, A0's top beside B0's build and
+# partition runs, and B0's top beside B0's scripts. At most two runs of a segment or a top go at
+# once. In R17 B0's top run started while A0's top release run was still going, beside the B0
+# partitions' release runs and an equivalence job outside the schedule, and the kernel ended it
+# for want of memory: B0's top run now waits for A0's top release run (TOP_RUN_WAITS_FOR).
 SIGNOFF_JOBS_ce_segment ?= 9
 SIGNOFF_JOBS_ce_tracker ?= 4
 SIGNOFF_JOBS_wismar_ce ?= 14
 SIGNOFF_LAYOUT_THREADS ?= 2
-measure = /usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
+measure = $(PYTHON) scripts/peak_memory.py $(SIGNOFF_DIR)/$(1).memory -- \
+	/usr/bin/time -v -o $(SIGNOFF_DIR)/$(1).time
 
 RELEASE ?= 0
 RELEASE_DIR := $(SIGNOFF_DIR)/release
@@ -404,10 +409,7 @@ signoff:
 	status=0; release_pids=""; \
 	$(MAKE) signoff-a0 RELEASE=1 || status=1; \
 	$(call release_start,wismar_ce); \
-	$(MAKE) signoff-b0 RELEASE=1 || status=1; \
-	$(release_wait); \
-	release_pids=""; \
-	$(call release_start,wismar_ce-b0); \
+	$(MAKE) signoff-b0 RELEASE=1 TOP_RUN_WAITS_FOR="$$release_pids" || status=1; \
 	$(release_wait); \
 	echo "== release runs"; \
 	for name in $(LEVELS) $(addsuffix -b0,$(LEVELS)); do \
@@ -743,8 +745,13 @@ signoff-b0:
 	release_pids=""; \
 	$(call release_start,ce_segment-b0); \
 	$(call release_start,ce_tracker-b0); \
+	for pid in $(TOP_RUN_WAITS_FOR); do \
+		echo "waiting for process $$pid (A0's release run of the top) before B0's top run"; \
+		while kill -0 $$pid 2>/dev/null; do sleep 20; done; \
+	done; \
 	if [ $$top_status -eq 0 ]; then \
 		$(MAKE) signoff-wismar_ce-b0 > $(SIGNOFF_DIR)/wismar_ce-b0.log 2>&1 || status=1; \
+		$(call release_start,wismar_ce-b0); \
 	else \
 		status=1; \
 	fi; \
