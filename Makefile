@@ -413,7 +413,7 @@ signoff:
 	$(release_wait); \
 	echo "== release runs"; \
 	for name in $(LEVELS) $(addsuffix -b0,$(LEVELS)); do \
-		echo "$$name: $$(tail -n 1 $(RELEASE_DIR)/$$name.log 2>/dev/null || echo 'no release run')"; \
+		echo "$$name: $$(grep -h "^SIGNOFF" $(RELEASE_DIR)/$$name.log 2>/dev/null || echo 'no verdict in the release run')"; \
 	done; \
 	exit $$status
 
