@@ -446,10 +446,65 @@ inputs.
      - 0
      - 22.25 x 259.95 um, 3,627 um2 cells; 588.06 x 294.03 um, 143,267 um2 cells with the partitions
      - B0 at the top
+   * - R17
+     - 86cee2b
+     - ce_segment
+     - clean build of both revisions from commit 0da5eaa, GDS, whole sign-off and release run (PASS)
+     - +14.4
+     - 0
+     - +7.9
+     - 2 gcell edges, free tracks
+     - 0
+     - 131.06 x 259.95 um, 17,225 um2 cells; 13 SRAM hold buffers
+     - Clean build of both revisions
+   * - R17
+     - 86cee2b
+     - ce_tracker
+     - as above (PASS)
+     - +4.2
+     - 0
+     - +9.2
+     - 1 gcell edge, free tracks
+     - 0
+     - 22.25 x 259.95 um, 3,615 um2 cells
+     - Clean build of both revisions
+   * - R17
+     - 86cee2b
+     - wismar_ce
+     - as above, with the ECO stage (PASS)
+     - +45.4
+     - 0
+     - +5.2
+     - 3 gcell edges, free tracks
+     - 0
+     - 588.06 x 294.03 um, 143,267 um2 cells with the partitions; 1,205 hold cells
+     - Clean build of both revisions
+   * - R17
+     - 86cee2b with the B0 patches
+     - ce_segment, ce_tracker (B0)
+     - B0 ECOs on R17's A0 layouts, GDS, whole sign-off (OPEN: equiv, listed) and release run (FAIL: equiv, listed)
+     - -7.8 (segment), +4.6 (tracker)
+     - -8.7, 0
+     - +8.9, +6.0
+     - none in the ECO's reroute
+     - 0
+     - 17,254 um2 and 3,628 um2 cells; 393 and 118 ECO cells
+     - Clean build of both revisions
+   * - R17
+     - 86cee2b
+     - wismar_ce (B0)
+     - the top's B0 variant on R17's A0 top, GDS, whole sign-off (killed for want of memory, run again: OPEN, levels) and release run (FAIL, levels)
+     - +45.5
+     - 0
+     - +5.2
+     - none; the ECO stage made no edit
+     - 0
+     - 143,267 um2 cells with the partitions
+     - Clean build of both revisions
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
-``wismar_ce_routed.png``, ``ce_segment_routed.png`` and
+``wismar_ce_routed.png`` (R17), ``ce_segment_routed.png`` and
 ``ce_tracker_routed.png`` (R15), all drawn by ``scripts/layout_picture.py``.
 From R4 on the timing columns are the flow's own figures after routing, with
 extracted parasitics; the sign-off figures of R9 and R12 are in the run record

@@ -48,7 +48,11 @@ with odb calls, finding every cell and net by name:
 * ``repair_timing -setup`` then sizes the new cells and buffers their nets,
   with every other cell and every net that no new cell touches held with
   dont_touch. Changed pins
-  that miss 10 ps of hold at either corner get an ``HB2xp67`` in front.
+  that miss 10 ps of hold at either corner get a hold cell in front: a
+  ``BUFx2`` in the partitions (``eco_hold_cell``), whose lists of barred
+  cells exclude the fractional-drive ``HB2xp67`` that the top's stage uses.
+* In both partitions the stage applies the partition's list of barred cells
+  to what it inserts and sizes (``eco_dont_use``).
 
 Pilot-loss flag on the tracker
 ------------------------------
@@ -113,8 +117,17 @@ now locks them from the start of the patch until the ECO's detailed placement.
      - 3,627 um2
      - the flow's final report
 
-The whole sign-off run of ``signoff/ce_tracker-b0.toml`` (``make
-signoff-ce_tracker-b0``, 4 jobs, 31 minutes) passed 27 checks, with
+The stage now applies the partition's list of barred cells and takes
+``BUFx2`` for hold (above). In the clean build R17 (commit 0da5eaa, run
+record Clean build of both revisions) it added 118 cells (the 116 above held
+38 fractional-drive cells that the partition's flow bars: 13 ``NAND2xp5``,
+12 ``OAI22xp*``, 9 ``HB*xp67`` hold buffers and 4 others; the 118 hold
+none), removed the same 38, rerouted 297 nets and moved or resized none of
+A0's cells. The flow's final report reads setup +4.6 ps and hold +6.0 ps,
+sign-off +13.0 ps and +6.3 ps, and ``eco_cells`` is 118.
+
+The whole sign-off run of ``signoff/ce_tracker-b0.toml`` before that change
+(``make signoff-ce_tracker-b0``, 4 jobs, 31 minutes) passed 27 checks, with
 ``eco_cells`` (cells added plus moved) at 116 against the goal of 400 and
 ``frozen`` passing with its 51 listed exceptions.
 It failed one, ``equiv``::
@@ -367,8 +380,7 @@ Its figures: setup +1.2 ps at SS, hold +8.5 ps at FF, 393 ECO cells (goal 400),
   segment against B0's synthesis it fails at 488 inputs, with 5 registers
   missing and 1 extra, as it should.
 * The equivalence checker (``make equiv-b0-ce_segment``) ends without an
-  answer (exit 2) after its hour: it finds no relation between the registers
-  of the two netlists. A0's routed segment against A0's RTL is proved in
+  answer after its hour. A0's routed segment against A0's RTL is proved in
   minutes. The segment is therefore not proved equal to B0's RTL, which
   ``signoff/pending`` lists.
 * ``make scan-shift-b0-ce_segment`` passes: 2 chains of 5,419 and 5,415 flops
@@ -403,13 +415,8 @@ Open
 ----
 
 * Neither partition's B0 netlist is proved by sign-off's equiv (191 and 2
-  registers undecided, listed as faults of the command), and the equivalence
+  registers undecided, again in R17, listed as faults of the command), and the equivalence
   checker gives no answer on the segment. The register-by-register simulation
   stands in for both.
 * The segment's setup margin at sign-off is 1.2 ps, and the flow's own report
   reads -7.8 ps on the router's extraction.
-* The tracker's ECO repair ran without the partition's list of barred cells,
-  and its B0 layout holds 38 fractional-drive cells (13 ``NAND2xp5``, 12
-  ``OAI22xp*``, 9 ``HB*xp67`` hold buffers and 4 others) that the partition's
-  flow bars, where A0's tracker has none. No check fails on them. The segment's edit applies the list (``eco_dont_use``); the tracker's
-  does not yet, so that its signed-off layout still rebuilds.

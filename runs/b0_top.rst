@@ -120,7 +120,7 @@ Project scripts on B0
    * - ``equiv-b0-ce_tracker``
      - pass (exit 0) on the rebuilt netlist, 1.5 min
    * - ``equiv-b0-ce_segment``
-     - fail: no answer (exit 2), no relation between the registers found
+     - fail: no answer within its hour
 
 
 A first run

@@ -48,19 +48,19 @@ ce_tracker,wire_length_um,108942
 ce_tracker-b0,bench_full_band_ltf_latency_cycles,21
 ce_tracker-b0,bench_ltf_latency_cycles,20
 ce_tracker-b0,bench_symbol_cycles,4095
-ce_tracker-b0,cell_area_um2,3570.99
+ce_tracker-b0,cell_area_um2,3572.19
 ce_tracker-b0,core_area_um2,5174.27
 ce_tracker-b0,die_area_um2,5783.37
-ce_tracker-b0,eco_cells,116
+ce_tracker-b0,eco_cells,118
 ce_tracker-b0,excepted_endpoints,0
 ce_tracker-b0,exceptions,2
-ce_tracker-b0,hold_slack_ns,0.00627
+ce_tracker-b0,hold_slack_ns,0.006267
 ce_tracker-b0,period_ns,0.8928
-ce_tracker-b0,power_mw,0.749822
-ce_tracker-b0,setup_slack_ns,0.012688
+ce_tracker-b0,power_mw,0.75042
+ce_tracker-b0,setup_slack_ns,0.012979
 ce_tracker-b0,synth_cells,21689
 ce_tracker-b0,timed_endpoints,12928
-ce_tracker-b0,wire_length_um,113299
+ce_tracker-b0,wire_length_um,113282
 wismar_ce,bench_full_band_ltf_latency_cycles,21
 wismar_ce,bench_ltf_latency_cycles,20
 wismar_ce,bench_symbol_cycles,4095
