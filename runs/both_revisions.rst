@@ -15,9 +15,10 @@ A0's routed layouts, ran B0's sign-off runs and scripts, and each level's
   runs) on equiv alone, the listed tool rows of ``signoff/pending``. B0's top
   run was ended by the kernel for want of memory (below) and was run again in
   the same build folder. B0 is not signed off.
-* ``make signoff`` exited with status 1: on the killed run, on the B0
-  segment's equivalence job (no answer) and on B0's IR share, which read the
-  killed run's missing report.
+* ``make signoff`` failed (exit status 2) after 3 hours 45 minutes 44
+  seconds, at 03:26:29 UTC: on the killed run, on the B0 segment's
+  equivalence job (no answer) and on B0's IR share, which read the killed
+  run's missing report.
 
 The layouts are the same as those of the runs before it: every level's
 final report, area and slack equal R15's partitions, R16's top and the B0
@@ -108,7 +109,7 @@ B0's top run (its main process then held 7.8 GB) while A0's top release run,
 both B0 partitions' release runs and an equivalence-checker job outside the
 schedule (about 4 GB, the B0 segment with the reset named) ran beside it. A
 count of the resident memory of each run's whole process tree, taken by hand
-at 01:49, gave 15.3 GB for the B0 segment's release run (6 jobs), 11.2 GB for
+shortly after, gave 15.3 GB for the B0 segment's release run (6 jobs), 11.2 GB for
 A0's top release run (8 jobs) and 4.2 GB for the B0 tracker's (3 jobs). At
 02:06 B0's flat timing held four timers of 5 to 6 GB each beside the release
 runs, and the equivalence job was stopped to leave them room.
@@ -246,8 +247,9 @@ A0, all passed:
   together (at most 3%); per level top 1.26 / 1.33%, segment 0.46 / 0.43%,
   tracker 0.10 / 0.10%.
 
-The top holds 1,175 repair hold cells and 8 of the ECO stage, as R16; the
-segment's banks have 13 hold buffers in front of their 552 inputs.
+The top's final netlist holds 1,175 repair hold cells, 22 of the patch after
+global routing and 8 of the ECO stage (1,205), as R16, counted by their
+instance names; the segment's banks have 13 hold buffers in front of their 552 inputs.
 
 B0:
 
@@ -285,11 +287,16 @@ Equivalence):
   job used its whole budget and ended without an answer. A first start of it
   was stopped after 38 minutes to leave memory to R17's runs;
 * a third job, which also lets the registers that the reset leaves unset
-  take any value after the reset (a weaker claim): still running when this
-  record was written.
+  take any value after the reset (a weaker claim), also used its whole
+  budget and ended without an answer.
 
 Not done
 --------
 
 * ``make signoff`` did not end with status 0, and the new schedule has not
   run whole. Release 1.0 is therefore not recorded.
+* The whole-tree memory figure exists only for the second run of B0's top;
+  every other run has only its largest process.
+* The B0 segment's ECO is not proved equal to B0's RTL, and sign-off's equiv
+  leaves 191 registers of the B0 segment and 2 of the B0 tracker undecided
+  (the rows of ``signoff/pending``).

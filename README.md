@@ -17,9 +17,10 @@ made.** The clean build R17 (one `make signoff` from a fresh clone of commit
 in the release runs (`signoff run --release`), and every project script
 passes on A0. B0's partitions pass every check but equiv, which leaves
 registers undecided and stands in `signoff/pending` as a fault of the
-sign-off command, so their runs end `OPEN` and their release runs `FAIL`.
+sign-off command, so their runs end `OPEN` and their release runs `FAIL`,
+and B0's top, which passes every other check, ends the same way on them.
 B0's top run was ended by the kernel for want of memory during R17 and was
-run again in R17's build folder. `make signoff` ended with status 1, and its
+run again in R17's build folder. `make signoff` failed (exit status 2), and its
 schedule has been changed since (commit edf65d4) without a whole run.
 
 ![Routed top, run R17](runs/wismar_ce_routed.png)
@@ -43,7 +44,7 @@ runs are described in `runs/`.
 | Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`) | setup +1.17 ps (segment), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing-b0`) |
 | Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
 | Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 535 ps; largest port register offset 16.1 ps (top, at FF) | tree frozen |
-| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205: 1,175 repair, 22 patch, 8 ECO (R16's layout, rebuilt); R15 had 1,431 | 1,205, the ECO stage added none |
+| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205: 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | 1,205, the ECO stage added none |
 | SRAM input hold buffers | under 100 a segment | 13 | unchanged |
 | Tone bus input delay | 330 ps | in the constraints, met | as A0 |
 | Matrix bus output delay | 400 ps | in the constraints, met | as A0 |
@@ -82,9 +83,10 @@ cut to reach a size.
 
 The figures above are from R17, one `make signoff` from a fresh clone of
 commit 0da5eaa; B0's top run was run again in R17's build folder after the
-kernel had ended it. The commits after 0da5eaa change the schedule of `make
-signoff` and its memory figures, and add the run records; they change no
-source, script of the flow or sign-off configuration.
+kernel had ended it. The commits after 0da5eaa change only the schedule of
+`make signoff`, its memory measure (`scripts/peak_memory.py`) and its
+summary, and the documents and records; no source, flow script or sign-off
+limit changed.
 
 Closed:
 
@@ -126,7 +128,7 @@ Closed:
 Open, with their figures in `signoff/pending` where sign-off judges them:
 
 * Release 1.0 is not made. R17 ran every level's sign-off and release run,
-  but its `make signoff` ended with status 1: the kernel ended B0's top run
+  but its `make signoff` failed (exit status 2): the kernel ended B0's top run
   for want of memory, B0's IR share then found no report of the top, and the
   equivalence checker gave no answer on the B0 segment. The schedule now
   keeps B0's top run apart from A0's top release run and measures each run's
@@ -137,8 +139,9 @@ Open, with their figures in `signoff/pending` where sign-off judges them:
   mark them as faults of the sign-off command; the B0 partitions' release
   runs therefore fail on equiv. `make compare-b0-LEVEL`, a simulation and
   not a proof, stands in. B0 is not signed off.
-* The equivalence checker gives no answer on the B0 segment, also with the
-  reset named and A0's synthesis as guidance, so the segment's ECO is not
+* The equivalence checker gives no answer on the B0 segment within an hour,
+  also with the reset named, A0's synthesis as guidance and the registers
+  that the reset leaves unset left free, so the segment's ECO is not
   proved equal to B0's RTL (run record Clean build of both revisions).
 * The B0 segment's setup margin at sign-off is 1.2 ps, and the layout's own
   report reads -7.8 ps on the router's extraction.
