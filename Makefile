@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .NOTINTERMEDIATE:
 
 include tools/tools.mk
+include tools/b0.mk
 
 LEVELS := ce_segment ce_tracker wismar_ce
 PARTITIONS := ce_segment ce_tracker
@@ -131,7 +132,7 @@ ci:
 	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
 
-ci-flow: synth b0-sources place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
+ci-flow: synth b0-sources synth-b0-aligned-ce_tracker place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
 
 ci-function: reset-check pilot-loop
 	mkdir -p $(CI_DIR)
@@ -501,13 +502,14 @@ $(B0_DIR)/sources.done: $(B0_DIR)/inputs.sha
 # runs flow/eco/apply_patch.tcl). A0's databases, targets and netlists stay as they are. A patch
 # over the specification's limit of cells a partition stops the build.
 B0_SYNTH_DIR := build/synth_b0
+B0_ALIGNED_DIR := build/synth_b0_aligned
 B0_VARIANT := b0
 B0_CELL_LIMIT := 400
 B0_RESULTS = build/pnr/$*/results/asap7/$*/$(B0_VARIANT)
 
 .PHONY: $(addprefix synth-b0-,$(PARTITIONS)) $(addprefix eco-b0-,$(PARTITIONS)) \
 	$(addprefix equiv-b0-,$(PARTITIONS)) $(addprefix scan-shift-b0-,$(PARTITIONS)) \
-	$(addprefix compare-b0-,$(PARTITIONS))
+	$(addprefix compare-b0-,$(PARTITIONS)) $(addprefix synth-b0-aligned-,$(PARTITIONS))
 
 $(addprefix synth-b0-,$(PARTITIONS)): synth-b0-%: $(B0_SYNTH_DIR)/%/synth.v
 
@@ -520,6 +522,43 @@ $(B0_SYNTH_DIR)/%/inputs.sha: $(B0_DIR)/sources.done FORCE
 
 $(B0_SYNTH_DIR)/%/synth.v: $(B0_SYNTH_DIR)/%/inputs.sha
 	$(call synthesize,$*,constraints/$*.func.sdc,$(@D)/files.f,$(@D)) 2>&1 | tee $(@D)/synth.log
+	@$(call synthesis_finished,$(@D)/synth.log)
+
+# B0'S ALIGNED SYNTHESIS, THE REFERENCE OF SIGN-OFF'S EQUIVALENCE CHECK
+# The ECOs keep A0's cells for all that B0 leaves unchanged, and B0's synthesis above builds the
+# same sums and products with other cells, so that sign-off's equivalence check could not pair
+# 191 registers of the segment and 2 of the tracker with it. A second synthesis of B0's sources
+# builds every operator that the text still has as A0's synthesis built it, from the file of
+# choices of A0's run (tools/synth_like.tcl), and sign-off's B0 configurations compare the final
+# netlist with it. Both are syntheses of the same sources; the patch keeps its cones from the
+# first, since the aligned synthesis's cones, brought into the segment's layout in a trial, missed
+# setup at sign-off by 12.3 ps, where the first's meet it. The file of choices comes from A0's
+# synthesis run again through that script, whose netlist must equal A0's byte for byte: the
+# choices are then those of the netlist that A0's layout was built from.
+$(addprefix synth-b0-aligned-,$(PARTITIONS)): synth-b0-aligned-%: $(B0_ALIGNED_DIR)/%/synth.v
+
+$(B0_ALIGNED_DIR)/%/a0/inputs.sha: build/synth/%/synth.v FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/stamp.py $@ build/synth/$*/synth.v build/synth/$*/files.f constraints/$*.func.sdc \
+		tools/synth.tcl tools/synth_like.tcl tools/tools.mk tools/b0.mk
+
+$(B0_ALIGNED_DIR)/%/a0/choices.txt: $(B0_ALIGNED_DIR)/%/a0/inputs.sha
+	rm -rf $(@D)/run
+	mkdir -p $(@D)/run
+	$(call synthesize_like,$*,constraints/$*.func.sdc,build/synth/$*/files.f,$(@D)/run) > $(@D)/synth.log 2>&1
+	@$(call synthesis_finished,$(@D)/synth.log)
+	cmp build/synth/$*/synth.v $(@D)/run/synth.v || \
+		{ echo "b0: A0's synthesis run again differs from A0's netlist, so its choices can't guide B0's"; exit 1; }
+	test -s $(@D)/run/choices.txt
+	cp $(@D)/run/choices.txt $@
+
+$(B0_ALIGNED_DIR)/%/inputs.sha: $(B0_SYNTH_DIR)/%/inputs.sha $(B0_ALIGNED_DIR)/%/a0/choices.txt FORCE
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/stamp.py $@ $(B0_SYNTH_DIR)/$*/inputs.sha $(@D)/a0/choices.txt tools/synth_like.tcl tools/b0.mk
+
+$(B0_ALIGNED_DIR)/%/synth.v: $(B0_ALIGNED_DIR)/%/inputs.sha
+	$(call synthesize_like,$*,constraints/$*.func.sdc,$(B0_SYNTH_DIR)/$*/files.f,$(@D),$(@D)/a0/choices.txt) 2>&1 \
+		| tee $(@D)/synth.log
 	@$(call synthesis_finished,$(@D)/synth.log)
 
 # The patch compares the two synthesized netlists and finds the nets that it can reuse in the
@@ -568,14 +607,16 @@ $(addprefix eco-b0-,$(PARTITIONS)): eco-b0-%: build/pnr/%/b0/final.def build/pnr
 
 # EQUIVALENCE AND SCAN OF B0
 # Each partition's final B0 netlist against B0's RTL, with scan_en held low as for equiv-placed,
-# and the shift through every chain of the partitions and of the top with B0's partitions.
-$(addprefix equiv-b0-,$(PARTITIONS)): equiv-b0-%: build/pnr/%/b0/final.v $(B0_SYNTH_DIR)/%/synth.v
-	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$<,$(B0_SYNTH_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0,scan)
+# and the shift through every chain of the partitions and of the top with B0's partitions. The
+# equivalence checker is guided by the stages of the aligned synthesis, whose operators have the
+# structure that the final netlist keeps from A0.
+$(addprefix equiv-b0-,$(PARTITIONS)): equiv-b0-%: build/pnr/%/b0/final.v $(B0_ALIGNED_DIR)/%/synth.v
+	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$<,$(B0_ALIGNED_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0,scan)
 
-# Sign-off's equivalence check leaves registers of B0's partitions undecided, because B0's
-# synthesis maps unchanged arithmetic with other cells than the layout keeps (signoff/pending).
-# This stands in for it: the final netlist against B0's synthesis, register by register, on
-# 65,536 random patterns with sparse ones among them. It is a simulation, not a proof.
+# The final netlist against B0's synthesis, register by register, on 65,536 random patterns with
+# sparse ones among them: a simulation, not a proof, beside sign-off's equivalence check, which
+# compares the final netlist with the aligned synthesis. It stood in for that check while the check
+# compared with this synthesis and left registers undecided.
 $(addprefix compare-b0-,$(PARTITIONS)): compare-b0-%: build/pnr/%/b0/final.v $(B0_SYNTH_DIR)/%/synth.v
 	$(PYTHON) scripts/netlist_compare.py $(B0_SYNTH_DIR)/$*/synth.v $< --liberty $(LIBERTY_FILES) \
 		--skip-port scan_out
@@ -618,7 +659,8 @@ frozen-lists-check:
 	done
 
 # One partition's whole B0 sign-off, on the B0 layout that is built.
-$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS))): signoff-%-b0: build/pnr/%/b0/final.gds
+$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS))): signoff-%-b0: build/pnr/%/b0/final.gds \
+		$(B0_ALIGNED_DIR)/%/synth.v
 	mkdir -p $(SIGNOFF_DIR)
 	$(call measure,$*-b0) signoff run signoff/$*-b0.toml -j $(SIGNOFF_JOBS_$*) --record \
 		--out $(SIGNOFF_DIR)/$*-b0

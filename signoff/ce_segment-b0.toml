@@ -3,8 +3,11 @@ include = [
 ]
 design = "designs/ce_segment-b0.json"
 
+# The synthesis that the final netlist is compared with is B0's, with its operators built as A0's
+# synthesis built them (make synth-b0-aligned-ce_segment), since the ECO keeps A0's cells for all that
+# B0 leaves unchanged.
 [files]
-synth = "build/synth_b0/ce_segment/synth.v"
+synth = "build/synth_b0_aligned/ce_segment/synth.v"
 def = "build/pnr/ce_segment/b0/final.def"
 gds = "build/pnr/ce_segment/b0/final.gds"
 
