@@ -501,6 +501,28 @@ inputs.
      - 0
      - 143,267 um2 cells with the partitions
      - Clean build of both revisions
+   * - B0-5
+     - 86cee2b with the B0 patches
+     - ce_segment, ce_tracker (B0)
+     - B0 ECOs on R17's A0 layouts with the patch's cones from B0's aligned synthesis, GDS, sign-off's equiv, frozen and slack only (segment FAIL: setup; equiv PASS on both); timing columns are sign-off's
+     - -12.3 (segment), +12.5 (tracker)
+     - not read
+     - +8.5, +6.4
+     - not read
+     - not run
+     - 393 and 138 ECO cells
+     - B0's aligned synthesis
+   * - B0-6
+     - 86cee2b with the B0 patches
+     - ce_segment, ce_tracker (B0)
+     - R17's B0 ECOs built again, GDS, sign-off's equiv (against the aligned synthesis), frozen and slack only (PASS); timing columns are sign-off's
+     - +1.2 (segment), +13.0 (tracker)
+     - not read
+     - +8.5, +6.3
+     - not read
+     - not run
+     - patches as R17's (393 and 118 ECO cells there)
+     - B0's aligned synthesis
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
