@@ -606,12 +606,17 @@ $(addprefix eco-b0-,$(PARTITIONS)): eco-b0-%: build/pnr/%/b0/final.def build/pnr
 	build/pnr/%/b0/final.v
 
 # EQUIVALENCE AND SCAN OF B0
-# Each partition's final B0 netlist against B0's RTL, with scan_en held low as for equiv-placed,
-# and the shift through every chain of the partitions and of the top with B0's partitions. The
-# equivalence checker is guided by the stages of the aligned synthesis, whose operators have the
-# structure that the final netlist keeps from A0.
+# Each partition's final B0 netlist is proved equal to B0's RTL in two steps, both of which must
+# pass: the aligned synthesis against B0's RTL, guided by its stages, and then the final netlist
+# against the aligned synthesis, with scan_en held low and the scan outputs taken off both, as for
+# equiv-placed. In one step, the final netlist against the RTL, the equivalence checker gave no
+# answer on the B0 segment within an hour (R17, and B0-6 with the aligned synthesis's stages).
+# Then the shift through every chain of the partitions and of the top with B0's partitions.
 $(addprefix equiv-b0-,$(PARTITIONS)): equiv-b0-%: build/pnr/%/b0/final.v $(B0_ALIGNED_DIR)/%/synth.v
-	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$<,$(B0_ALIGNED_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0,scan)
+	$(call equivalence,$*,$(B0_SYNTH_DIR)/$*/files.f,$(B0_ALIGNED_DIR)/$*/synth.v,$(B0_ALIGNED_DIR)/$*/stages,$(EQUIV_DIR)/$*/b0_synth)
+	mkdir -p $(EQUIV_DIR)/$*
+	echo $(B0_ALIGNED_DIR)/$*/synth.v > $(EQUIV_DIR)/$*/b0_aligned.f
+	$(call equivalence,$*,$(EQUIV_DIR)/$*/b0_aligned.f,$<,-,$(EQUIV_DIR)/$*/b0,scan)
 
 # The final netlist against B0's synthesis, register by register, on 65,536 random patterns with
 # sparse ones among them: a simulation, not a proof, beside sign-off's equivalence check, which
