@@ -111,6 +111,21 @@ netlist also passed equiv against the aligned synthesis (6 of 6 items, 58 s).
 The equivalence checker, guided by the aligned synthesis's stages, proved the
 tracker's final netlist equal to B0's RTL in 44 s.
 
+Proofs by the equivalence checker
+---------------------------------
+
+On B0-6's segment, the equivalence checker's one-step job (the final netlist
+against B0's RTL), guided by the aligned synthesis's stages, ended after 877 s
+without an answer, as the jobs of R17 had. In two steps it proves the segment:
+
+* the aligned synthesis equal to B0's RTL, guided by its own stages (44 s);
+* the final netlist equal to the aligned synthesis, with ``scan_en`` held low
+  and the scan outputs taken off both (57 s).
+
+``make equiv-b0-ce_tracker`` in two steps passed both on B0-6's tracker as
+well, and ``make equiv-b0-ce_segment`` repeated the segment's (102 s for both
+steps with the aligned synthesis's own rebuild).
+
 What changed
 ------------
 
@@ -119,7 +134,7 @@ What changed
   equiv are removed.
 * The patch keeps its cones from the first synthesis, which B0-5 and B0-6
   show to meet setup where the aligned one's do not.
-* The equivalence checker's B0 jobs are guided by the aligned synthesis's
-  stages.
+* ``make equiv-b0-LEVEL`` proves each partition in the two steps above, and
+  the pending row of the B0 segment's proof is removed.
 * ``make compare-b0-LEVEL``, the register-by-register simulation of the final
   netlist against the first synthesis, stays as a further check.
