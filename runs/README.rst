@@ -523,6 +523,28 @@ inputs.
      - not run
      - patches as R17's (393 and 118 ECO cells there)
      - B0's aligned synthesis
+   * - R20
+     - 86cee2b
+     - ce_segment, ce_tracker, wismar_ce
+     - release 1.0: clean build of both revisions from commit f7384a1, GDS, whole sign-off and release run (PASS); timing columns are sign-off's
+     - +21.7, +12.7, +55.4
+     - 0
+     - +8.2, +8.6, +3.7
+     - not read
+     - 0
+     - 34,069, 5,783 and 172,907 um2 die; 1,205 hold cells at the top
+     - Release 1.0 (R20)
+   * - R20
+     - 86cee2b with the B0 patches
+     - ce_segment, ce_tracker, wismar_ce (B0)
+     - as above, B0's ECOs on R20's A0 layouts and the top's B0 variant (PASS); timing columns are sign-off's
+     - +1.2, +13.0, +55.3
+     - 0
+     - +8.5, +6.3, +3.7
+     - not read
+     - 0
+     - 393, 118 and 0 ECO cells
+     - Release 1.0 (R20)
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

@@ -27,7 +27,7 @@ ce_segment-b0,hold_slack_ns,0.008496
 ce_segment-b0,period_ns,0.8928
 ce_segment-b0,power_mw,32.6695
 ce_segment-b0,setup_slack_ns,0.001176
-ce_segment-b0,synth_cells,66644
+ce_segment-b0,synth_cells,66751
 ce_segment-b0,timed_endpoints,44978
 ce_segment-b0,wire_length_um,579638
 ce_tracker,bench_full_band_ltf_latency_cycles,21
@@ -58,7 +58,7 @@ ce_tracker-b0,hold_slack_ns,0.006267
 ce_tracker-b0,period_ns,0.8928
 ce_tracker-b0,power_mw,0.75042
 ce_tracker-b0,setup_slack_ns,0.012979
-ce_tracker-b0,synth_cells,21689
+ce_tracker-b0,synth_cells,21609
 ce_tracker-b0,timed_endpoints,12928
 ce_tracker-b0,wire_length_um,113282
 wismar_ce,bench_full_band_ltf_latency_cycles,21
