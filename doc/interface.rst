@@ -149,7 +149,11 @@ Registers
 ---------
 
 Every register is 32 bits wide, and unused bits read 0.
-Writes take effect two cycles after the access reaches the partition.
+A config word presented at the pins in cycle ``c`` acts at the edge that ends
+cycle ``c + 2`` for a top register and ``c + 3`` for a segment or tracker
+register.
+A write takes effect at that edge, and a read returns the register as it
+stood before it.
 Writes to read-only registers and bits have no effect.
 
 Top (target 0)
@@ -332,9 +336,15 @@ The section Segment numerics of the Wismar-CE plan gives every value that follow
 * At each pilot tone of data symbol ``n`` every segment sends a correlation to
   the tracker. After the 64th the tracker sends start and step phasors to all
   segments, at most 74 cycles after the last pilot tone entered the top.
-* Each segment then sends pass ``n + 1``, rotated by those phasors.
+* Each segment then sends pass ``n + 1``, rotated by those phasors. With
+  ``ready`` high and no pass running or waiting, its first row is presented
+  at most 67 cycles after the last pilot tone.
 * After the packet end, each segment sends one status beat as soon as every
-  pass of the packet has been sent or cut.
+  pass of the packet has been sent or cut. With ``ready`` high it is
+  presented at most 6 cycles after the later of the packet end and the last
+  row of the packet's last pass. Where the first LTF tone of the next packet
+  cuts or drops a pass of the packet, it is presented at most 8 cycles after
+  that tone.
 
 Matrix output
 ~~~~~~~~~~~~~
@@ -364,9 +374,8 @@ Config access
 A config word can arrive in any cycle, also back to back and between the tones
 of a symbol.
 Config words are accepted whatever ``CONTROL.receive_enable`` holds.
-A write takes effect two cycles after it reaches its partition, because the
-partition registers the access first, and the next config word always sees
-it.
+A write takes effect at the edge given in section Registers, so the next
+config word always sees it.
 A write to ``CONTROL.receive_enable`` presented in cycle ``c`` applies to the
 tones and packet ends presented in cycle ``c + 3`` and later.
 Beats in cycles ``c + 1`` and ``c + 2`` still see the old value, because the
@@ -377,6 +386,8 @@ A reply waits in one reply register in the top until it finds a free slot in
 the lane 0 output buffer between two rows.
 With ``matrix_seg0_ready`` high a reply leaves within 16 cycles of its read,
 so reads at least 16 cycles apart are never dropped.
+Each reply that leaves between two beats of lane 0 delays the beats behind it
+by up to three cycles, which adds to the bounds given with ``ready`` high.
 A read that finds the reply register full gets no reply and sets the top
 ``STATUS[1]``.
 
@@ -467,23 +478,36 @@ Where requests meet
      - The order is free, because the tracker's sums are exact.
    * - Phasors arriving while a pass runs
      - They wait in the one-deep holding register and start their pass when
-       the running one ends.
+       the running one ends. With ``ready`` high the held pass's first row
+       follows the running pass's last row by at most 8 cycles.
    * - Phasors arriving while a pass runs and the holding register is full
      - This is an overrun. The running pass ends at once, the held phasors
        start their pass and the new ones take the holding register.
    * - First LTF tone of a packet while a pass runs or phasors wait
      - This is an overrun. The pass ends at once and the waiting phasors are
        discarded. Phasors of the old packet that arrive later are ignored.
+       A packet start that finds a data symbol's pilots or solve in flight
+       drops that symbol's pass, and sets the overrun flag only if a pass was
+       running or phasors waited.
    * - Write of 1 to a sticky status bit in the cycle in which the event
        that sets it occurs
      - The bit stays set, so no event is lost. This holds for the segment's
-       overrun flag and the top's ``STATUS`` bits.
+       overrun flag and the top's ``STATUS`` bits. A write presented in cycle
+       ``c`` meets a lane disagreement presented in cycle ``c``
+       (``STATUS[0]``), a dropped read presented in cycle ``c + 1``
+       (``STATUS[1]``) and an overrun set at the edge that ends cycle
+       ``c + 3``. That edge ends cycle ``s + 3`` for a cut by a first LTF tone
+       presented in cycle ``s``, and cycle ``p + 57`` for a cut by phasors,
+       with ``p`` the cycle in which all four lanes carry the symbol's last
+       pilot tones.
    * - Config write in mid-packet
      - The write takes effect as above. A write to a segment register other
        than ``STATUS``, or to ``CONTROL.receive_enable``, changes the packet
        under way, and that packet's rows are then not specified. The next
        packet is correct. The detector therefore writes these registers only
-       between packets.
+       between packets. The sweep reads them until about 1,040 cycles after
+       the packet's last LTF tone, so the detector writes them no sooner than
+       1,100 cycles after that tone, also when the packet end comes earlier.
    * - Packet end while passes run
      - No effect on them. The status beat follows the packet's last pass.
 
@@ -612,11 +636,9 @@ lanes carry them in the same cycle.
 
 * The symbol's weight sum is compared at the edge that ends cycle ``p + 28``.
   ``WEIGHT_SUM`` takes the sum and the flag is set at that edge.
-* A config word to the tracker presented in cycle ``c`` acts at the edge that
-  ends cycle ``c + 3``. A write takes effect at that edge, and a read returns
-  the register as it stood before it.
-* A write presented in cycle ``p + 25`` therefore meets the compare, and so
-  does a read presented in that cycle.
+* A write to the tracker presented in cycle ``p + 25`` acts at that edge
+  (section Registers), so it meets the compare, and so does a read presented
+  in that cycle.
 
 Both delays are A0's, measured on the A0 RTL at ``WEIGHT_SUM`` and at the
 gain registers, and B0 keeps them.

@@ -511,8 +511,11 @@ most ``x_max * 2^-i + i``, so the RTL keeps ``y`` in ``26 - i`` bits.
 The weight is not compensated for the CORDIC gain (1.6468), because a common
 factor on every weight cancels in the fit.
 It is below 38,157, and a pilot with ``|c|`` below about 311 gets weight 0.
-The angle is within 2.5 LSB (2^-16 turn) of the true angle for ``|c|`` of 2^14
+The angle is within 3.8 LSB (2^-16 turn) of the true angle for ``|c|`` of 2^14
 or more.
+We evaluated every ``c`` with ``|c|`` from 2^14 to 2^16, where the largest
+error is 3.76 LSB (at ``c = (12682, 11888)``), and above 2^16 a bound on the
+truncation errors keeps it below 2.7 LSB.
 
 Residual
 ~~~~~~~~
@@ -522,6 +525,12 @@ With ``phase`` and ``slope`` the prediction for the current symbol:
 * ``p = ((phase << 3) + slope*k) mod 2^27``
 * ``p20 = ((p + 64) >>> 7) mod 2^20``
 * ``r = wrap(((z - p20) mod 2^20 + 8) >>> 4, 16)``
+
+``r`` wraps at half a turn.
+The prediction is zero at a packet start, so the fit of the first data symbol
+holds only while its received phase (common phase plus slope times ``k``) lies
+within half a turn of zero at every pilot, and the fit of a later symbol only
+while that phase lies within half a turn of the prediction.
 
 Weighted sums
 ~~~~~~~~~~~~~
