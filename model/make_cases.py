@@ -95,7 +95,7 @@ class Stimulus:
             self.cycles[cycle][1][lane] = 0
 
     def packet(self, source, data_symbols, ltf_count=2, spacing=None, data_starts=None, ltf_gaps=None,
-               data_gaps=None):
+               data_gaps=None, end=True):
         """LTF and data symbols at the minimum spacing, returning the symbol start cycles."""
         spacing = spacing or SYMBOL_SPACING[self.lanes]
         starts = self.ltf_symbols(source, ltf_count, spacing, ltf_gaps)
@@ -107,7 +107,8 @@ class Stimulus:
             self.idle_until(target)
             gaps = data_gaps.get(n) if data_gaps else None
             starts.append(self.symbol(wismar_ce.KIND_DATA, source.data(n), gaps))
-        self.packet_end()
+        if end:
+            self.packet_end()
         self.packets += 1
         return starts
 
@@ -459,6 +460,148 @@ def window_rounding(stimulus):
         stimulus.read(target, segment.STATUS)
 
 
+# PILOT TIMING AND OUTPUT ORDER
+OPEN_BAND = ((0, segment.TONES - 1),) * 4
+EARLY_PILOTS = tuple(1 + 68 * m for m in range(15)) + (1022,)
+EARLY_IDLE = 3300             # idle cycles before the last pilot tone of data symbol 0
+
+
+# The test source leaves the LTF tones of its DC null at zero. Without a null in
+# the configuration they carry the channel like every other tone.
+class OpenBandSource(channel.SymbolSource):
+    def ltf(self, symbol):
+        lanes = super().ltf(symbol)
+        for seg in range(4):
+            for tone in range(channel.DC_NULL[0], channel.DC_NULL[1] + 1):
+                assert tone not in self.pilots and self.noise == 0
+                sign = -1 if (self.signs[tone // 32] >> (tone % 32)) & 1 else 1
+                h = self.channel.at(seg, tone)
+                streams = (segment.P_TABLE[0][symbol], segment.P_TABLE[1][symbol])
+                lanes[seg][tone] = tuple(channel.quantize(sign * (h[r, 0] * streams[0] + h[r, 1] * streams[1]))
+                                         for r in range(2))
+        return lanes
+
+
+def early_pilots(stimulus):
+    # Data symbol 0 holds idle cycles before its last pilot tone, and data
+    # symbol 1 follows that tone after 16 cycles, the fifth rule's spacing. Its
+    # first pilots, at tone 1, then reach the tracker just after symbol 0 closes.
+    extra = [(1, segment.GUARD_LOW, OPEN_BAND[0][0]), (1, segment.GUARD_HIGH, OPEN_BAND[0][1]),
+             (1, segment.DC_LOW, segment.TONES - 1), (1, segment.DC_HIGH, 0)]
+    extra += [(1, segment.PILOT_POSITION + m, position) for m, position in enumerate(EARLY_PILOTS)]
+    stimulus.configure(extra=extra)
+    ch = channel.Channel(3601, 500, (0, 30, 80))
+    source = OpenBandSource(ch, 3602, phase_per_symbol=0.3, slope_per_tone=4.0e-5, guard=OPEN_BAND,
+                            pilots=EARLY_PILOTS)
+    last_pilot = EARLY_PILOTS[-1]
+    starts = stimulus.packet(source, 2, data_starts=[None, last_pilot + EARLY_IDLE + PILOT_TO_SYMBOL],
+                             data_gaps={0: {last_pilot: EARLY_IDLE}})
+    assert starts[3] - (starts[2] + last_pilot + EARLY_IDLE) == PILOT_TO_SYMBOL
+    assert starts[3] - starts[2] >= SYMBOL_SPACING[stimulus.lanes]
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[stimulus.lanes] + EARLY_IDLE)
+    read_tracker_results(stimulus)
+
+
+# Lane 0 is stopped long enough during the pass of data symbol 0 that it ends
+# POLL_MARGIN cycles before the phasors of data symbol 2 arrive, which would
+# otherwise cut it. Reads of IDENTIFICATION every READ_MINIMUM cycles in the
+# idle cycles before the stop must leave that margin as it is.
+POLLS = 60
+READ_MINIMUM = 16
+POLL_MARGIN = 100
+POLL_START = 20               # phasors of data symbol 0 to the first read
+STOP_START = 1100             # phasors of data symbol 0 to the stop
+
+
+def place_read(stimulus, cycle, target, register):
+    assert stimulus.cycles[cycle][2] == [None] * 4, 'cycle %d is not idle' % cycle
+    word = ((target << 8) | register) << 32
+    stimulus.cycles[cycle][2] = [(wismar_ce.KIND_CONFIG, 0, word), None, None, None]
+
+
+def reply_polling(stimulus):
+    lanes = stimulus.lanes
+    spacing = SYMBOL_SPACING[lanes]
+    pass_cycles = 2 * 2048 // lanes
+    stimulus.configure()
+    ch = channel.Channel(3701, 500, (0, 60, 130))
+    source = channel.SymbolSource(ch, 3702, noise=4.0, phase_per_symbol=0.2, slope_per_tone=1.0e-4)
+    starts = stimulus.packet(source, 3)
+    data = starts[2:]
+    loads = [start + channel.PILOT_POSITIONS[-1] + wismar_ce.LOOP_DELAY for start in data]
+
+    # Data symbol 2's phasors find the holding register full unless the pass
+    # of data symbol 0 has ended, so the stop takes all of the slack but
+    # POLL_MARGIN.
+    stop_cycles = 2 * spacing - pass_cycles - POLL_MARGIN
+    stimulus.idle_until(data[-1] + DATA_TO_LTF[lanes] + stop_cycles)
+    stimulus.ready_low(0, loads[0] + STOP_START, loads[0] + STOP_START + stop_cycles)
+    for poll in range(POLLS):
+        place_read(stimulus, loads[0] + POLL_START + READ_MINIMUM * poll, 0, 0x00)
+    assert loads[0] + POLL_START + READ_MINIMUM * POLLS < loads[0] + STOP_START
+
+    block = wismar_ce.Block(lanes, stimulus.revision).run(stimulus.cycles)
+    ends = [g.end_cycle for g in block.lane[0].groups if not isinstance(g, tuple) and g.label == (0, 1)]
+    margin = loads[2] - ends[0]
+    print('reply_polling pass of data symbol 0 ends %d cycles before the phasors of data symbol 2' % margin)
+    assert wismar_ce.TIMING_MARGIN <= margin < 3 * POLLS
+
+    stimulus.read(2, segment.STATUS)
+    stimulus.read(0, wismar_ce.TOP_STATUS)
+
+
+# Both cases stop one lane from the middle of a pass of packet A until after
+# pass 0 of packet B has begun on the other lanes. Cycles count from the first
+# LTF tone of packet A. The stop of lane 2 starts while the lane sends its DC
+# null tones, so any part of a cut row still in its pipeline is zero, like tone
+# 0 of the next pass, and the case turns on the status beat alone.
+STOPPED_ROW_LANE = 0
+STOPPED_ROW_READY = (13136, 28024)
+STOPPED_STATUS_LANE = 2
+STOPPED_STATUS_READY = (11672, 23322)
+
+
+def stopped_tail(stimulus, first_ltf, stop, lane):
+    lanes = stimulus.lanes
+    stimulus.idle_until(first_ltf + stop[1] + 2 * 2048 // lanes + DRAIN)
+    stimulus.ready_low(lane, first_ltf + stop[0], first_ltf + stop[1])
+    for target in range(2, 6):
+        stimulus.read(target, segment.STATUS)
+
+
+def cut_stopped_row(stimulus):
+    # Packet B's first LTF tone cuts packet A, which has no packet end, while
+    # lane 0 is stopped. Segment 0 uses tone 0, and B has a channel of its
+    # own, so B's first row differs from the first row of every cut pass.
+    # Otherwise the rows of B's null tones would also fit a cut pass that
+    # sent none.
+    spacing = SYMBOL_SPACING[stimulus.lanes]
+    guard = ((0, channel.GUARD[0][1]),) + channel.GUARD[1:]
+    stimulus.configure(extra=((2, segment.GUARD_LOW, guard[0][0]),))
+    first = channel.SymbolSource(channel.Channel(3801, 500, (0, 50, 120)), 3802, noise=4.0,
+                                 phase_per_symbol=0.5, slope_per_tone=2.0e-4, guard=guard)
+    starts = stimulus.packet(first, 3, end=False)
+    stimulus.idle_until(starts[-1] + spacing)
+    second = channel.SymbolSource(channel.Channel(3803, 500, (0, 40, 90)), 3804, noise=4.0, guard=guard)
+    stimulus.packet(second, 0)
+    stopped_tail(stimulus, starts[0], STOPPED_ROW_READY, STOPPED_ROW_LANE)
+
+
+def cut_stopped_status(stimulus):
+    # Packet A ends after one data symbol. Packet B comes at the third rule's
+    # spacing and cuts A's pass on lane 2, which is stopped. Both packets have
+    # one channel, so their status words agree whichever packet's length is read.
+    lanes = stimulus.lanes
+    stimulus.configure()
+    ch = channel.Channel(3901, 500, (0, 50, 120))
+    first = channel.SymbolSource(ch, 3902, noise=4.0, phase_per_symbol=-0.4, slope_per_tone=1.0e-4)
+    starts = stimulus.packet(first, 1)
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[lanes])
+    second = channel.SymbolSource(ch, 3903, noise=4.0)
+    stimulus.packet(second, 0)
+    stopped_tail(stimulus, starts[0], STOPPED_STATUS_READY, STOPPED_STATUS_LANE)
+
+
 class PilotSteering:
     """Received pilot tones of the data symbols of one packet, chosen in turn.
 
@@ -605,6 +748,10 @@ CASE_BUILDERS = {
     'limits': limits,
     'no_data': no_data,
     'window_rounding': window_rounding,
+    'early_pilots': early_pilots,
+    'reply_polling': reply_polling,
+    'cut_stopped_row': cut_stopped_row,
+    'cut_stopped_status': cut_stopped_status,
 }
 
 
@@ -648,7 +795,36 @@ def check_window_rounding(block):
     assert all(seg.length_code == 3 for seg in block.segments), 'every segment must choose seven taps'
 
 
+def check_reply_polling(block):
+    whole_packets(block, (0,))
+
+
+def lane_groups(lane):
+    return [(group.kind, group.label, group.may_cut) for group in lane.groups if not isinstance(group, tuple)]
+
+
+def check_cut_stopped_row(block):
+    lane = block.lane[STOPPED_ROW_LANE]
+    groups = lane_groups(lane)
+    assert groups == [('pass', (0, 0), False), ('pass', (0, 1), True), ('pass', (0, 2), True),
+                      ('pass', (1, 0), False), ('status', None, False)], 'lane 0 groups %s' % groups
+    first_rows = [group.beats[0] for group in lane.groups[1:4]]
+    assert first_rows[2] not in first_rows[:2], 'pass 0 of packet B begins like a cut pass'
+
+
+def check_cut_stopped_status(block):
+    lane = block.lane[STOPPED_STATUS_LANE]
+    groups = lane_groups(lane)
+    assert groups == [('pass', (0, 0), False), ('pass', (0, 1), True), ('status', None, False),
+                      ('pass', (1, 0), False), ('status', None, False)], 'lane 2 groups %s' % groups
+    words = [group.beats[0][3] for group in lane.groups if group.kind == 'status']
+    assert words[0] == words[1] and words[0] & 1, 'status words %s' % words
+
+
 CASE_CHECKS = {
+    'reply_polling': check_reply_polling,
+    'cut_stopped_row': check_cut_stopped_row,
+    'cut_stopped_status': check_cut_stopped_status,
     'limits': check_limits,
     'no_data': check_no_data,
     'ltf_four': check_ltf_four,

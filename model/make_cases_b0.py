@@ -456,6 +456,10 @@ A0_COUNTERPARTS = {
     'b0_limits': 'limits',
     'b0_no_data': 'no_data',
     'b0_window_rounding': 'window_rounding',
+    'b0_early_pilots': 'early_pilots',
+    'b0_reply_polling': 'reply_polling',
+    'b0_cut_stopped_row': 'cut_stopped_row',
+    'b0_cut_stopped_status': 'cut_stopped_status',
 }
 CASE_BUILDERS.update({name: make_cases.CASE_BUILDERS[a0_name] for name, a0_name in A0_COUNTERPARTS.items()})
 
