@@ -13,6 +13,9 @@ phasor, the partition reset flops, the earlier sweep start, scan_en in the
 layout, the sizes and outlines, and the register write timing), by a reader
 who had only the requirements and the documents.
 R25 was found by the testbench case written for R18.
+R26 to R29 are faults at the ports of A0 and B0, each shown by a testbench
+case, and are mended in A1 and B1 (Wismar-CE plan, section A1 and B1).
+R30 is the limit of the mend of R26.
 No fault was found in the wider step phasor or in holding scan_en in the
 layout, whose SI hold checks stay timed.
 Each fix is in the plan or the interface specification, and no target was
@@ -267,3 +270,61 @@ relaxed.
      - Fixed in the segment's output pass: a packet end that comes before
        the packet's pass 0 has started holds the status beat until it starts.
      - Case ``no_data``
+   * - R26
+     - medium
+     - The next data symbol may start 16 cycles after the last pilot tone, and
+       its pilots at tones 1 to 13 then reach the residual before the loop
+       filter has taken the closed symbol. Their residuals used the previous
+       prediction. In case ``early_pilots`` (pilots at tones 1 and 1022,
+       3,300 idle cycles before the last pilot of data symbol 0) the pass of
+       data symbol 1 differs from the model on every lane, and so do the
+       tracker's ``PHASE`` and ``SLOPE``.
+     - Fixed in A1 and B1. Pilots that would take the old prediction wait in
+       an 11-place line behind the CORDIC until the loop filter has loaded,
+       and the pilots behind them follow (plan, Tracker numerics, Waiting
+       line).
+     - Cases ``early_pilots`` and ``b0_early_pilots``
+   * - R27
+     - high
+     - Each reply held lane 0 stopped for three cycles. With ``ready`` high,
+       reads 16 cycles apart (the spacing the interface specification
+       allowed) during passes at the minimum symbol spacing lengthen lane 0's
+       passes by 3 cycles a reply until the next phasors cut them. In case
+       ``reply_polling`` (60 reads 16 cycles apart, then lane 0 stopped for
+       4,404 cycles) the pass of data symbol 0 is cut 21 rows before its end
+       as an overrun.
+     - Fixed in A1 and B1. A reply takes the buffer's write port in a cycle
+       without a beat from segment 0, so at ``LANES`` = 1 it delays no beat.
+       At ``LANES`` = 2 a reply that has waited behind three beats stops the
+       segment for one cycle.
+     - Cases ``reply_polling`` and ``b0_reply_polling``
+   * - R28
+     - medium
+     - A cut while the lane was stopped left part of a row in the segment's
+       row stages, which moved only while the lane did. In case
+       ``cut_stopped_row`` lane 0 sends one extra row ahead of the next
+       packet's pass 0, marked tone 0, row 0, with entry 0 from the cut pass
+       and entry 1 from the first row of pass 0.
+     - Fixed in A1 and B1. A cut or a packet start empties the row stages at
+       once, also while the lane is stopped.
+     - Cases ``cut_stopped_row`` and ``b0_cut_stopped_row``
+   * - R29
+     - medium
+     - A packet start while the old packet's status beat waited for a stopped
+       lane left the beat behind the new packet's rows, and the next packet
+       end set the same pending bit. In case ``cut_stopped_status`` lane 2
+       sends one status beat for the two packets, after the second packet's
+       pass 0, where the first packet's beat belongs ahead of it.
+     - Fixed in A1 and B1. The packet start keeps the old beat apart as an
+       owed beat with that packet's status, which leaves ahead of the new
+       packet's first row.
+     - Cases ``cut_stopped_status`` and ``b0_cut_stopped_status``
+   * - R30
+     - low
+     - The waiting line of R26 has no margin. The first pilot of the next
+       symbol reaches CORDIC stage 7 exactly 11 cycles before the loop filter
+       loads, so one cycle more in the solve or the loop filter would let it
+       leave the line with the old prediction.
+     - None needed while the pipeline stays as counted. A change to the solve
+       or the loop filter must lengthen the line with it.
+     - Case ``early_pilots`` and the pilot loop simulation script

@@ -5,6 +5,8 @@ Wismar-CE sits between the MIMO detector and the equalizer of a 320 MHz receiver
 It takes one tone a cycle from each of four 80 MHz segments and returns the
 smoothed, phase-corrected 2x2 channel matrix of every tone.
 Everything runs on ``clk_bb`` (892.8 ps).
+This specification describes revision A1. Section Revisions gives what the
+other revisions do differently.
 
 Top ports
 ---------
@@ -343,8 +345,9 @@ The section Segment numerics of the Wismar-CE plan gives every value that follow
   pass of the packet has been sent or cut. With ``ready`` high it is
   presented at most 6 cycles after the later of the packet end and the last
   row of the packet's last pass. Where the first LTF tone of the next packet
-  cuts or drops a pass of the packet, it is presented at most 8 cycles after
-  that tone.
+  cuts or drops a pass of the packet, it is presented at most 6 cycles after
+  that tone. If the lane is stopped then, the beat leaves ahead of the next
+  packet's first row when the lane moves again.
 
 Matrix output
 ~~~~~~~~~~~~~
@@ -367,6 +370,9 @@ row to the last, both included).
 The status beat (kind 2) carries the segment ``STATUS`` register, read as the
 beat leaves the segment, in bits 31:0 of the packed entries (so
 ``entry0_i[5:0]``), with all other bits, ``tone`` and ``row`` zero.
+A beat that the next packet's start finds still waiting carries its own
+packet's length code instead, and the overrun flag as it stood at that start
+with the start's own cut included (Where requests meet).
 
 Config access
 ~~~~~~~~~~~~~
@@ -382,12 +388,17 @@ Beats in cycles ``c + 1`` and ``c + 2`` still see the old value, because the
 word passes the input flops, the register bus and the ``CONTROL`` register
 before it reaches the drop filter.
 Replies of reads leave in the order of the reads.
-A reply waits in one reply register in the top until it finds a free slot in
-the lane 0 output buffer between two rows.
-With ``matrix_seg0_ready`` high a reply leaves within 16 cycles of its read,
-so reads at least 16 cycles apart are never dropped.
-Each reply that leaves between two beats of lane 0 delays the beats behind it
-by up to three cycles, which adds to the bounds given with ``ready`` high.
+A reply waits in one reply register in the top until it is written into the
+lane 0 output buffer, in a cycle in which segment 0 has no beat for it.
+With ``matrix_seg0_ready`` high a reply is presented at most 8 cycles after
+its read, and reads at least 8 cycles apart are never dropped.
+At ``LANES`` = 1 segment 0 sends a row at most every other cycle, so a reply
+delays no row or status beat, and a pass takes 4,096 cycles however often the
+detector reads.
+At ``LANES`` = 2 a pass sends a row every cycle, so a reply that has waited
+behind three beats holds segment 0 for one cycle. Each reply that leaves
+during a pass then adds one cycle to it, which adds to the bounds given with
+``ready`` high, and the figures above become 11 and 10 cycles.
 A read that finds the reply register full gets no reply and sets the top
 ``STATUS[1]``.
 
@@ -476,6 +487,11 @@ Where requests meet
        theirs.
    * - Four correlations reaching the tracker in one cycle
      - The order is free, because the tracker's sums are exact.
+   * - Pilots of a data symbol reaching the tracker while the symbol before
+       is still being solved
+     - They wait until the loop filter has taken the closed symbol, so their
+       residuals use the prediction after it (Wismar-CE plan, Tracker
+       numerics, Waiting line). Values are not affected.
    * - Phasors arriving while a pass runs
      - They wait in the one-deep holding register and start their pass when
        the running one ends. With ``ready`` high the held pass's first row
@@ -489,6 +505,15 @@ Where requests meet
        A packet start that finds a data symbol's pilots or solve in flight
        drops that symbol's pass, and sets the overrun flag only if a pass was
        running or phasors waited.
+   * - First LTF tone of a packet while the old packet's status beat waits
+       for a stopped lane
+     - The segment keeps the beat apart as an owed beat, with the old
+       packet's length code and overrun flag. It leaves ahead of the new
+       packet's first row when the lane moves again, and the new packet's
+       end gets a beat of its own. A segment keeps one owed beat. A packet
+       start that finds one still owed drops the beat of the packet that
+       ended before that start, so a lane stopped from a packet end until
+       the second packet start after it loses one beat.
    * - Write of 1 to a sticky status bit in the cycle in which the event
        that sets it occurs
      - The bit stays set, so no event is lost. This holds for the segment's
@@ -513,8 +538,9 @@ Where requests meet
 
 An overrun sets the sticky ``STATUS[0]`` of that segment only, because each
 lane has its own ``ready``.
-A pass that is cut loses a tail of its rows, and no row of it is sent after
-the next pass has started.
+A pass that is cut loses a tail of its rows, and no row or part of a row of it
+is sent after the next pass has started, also when the lane is stopped at the
+cut.
 The sweep is never cut.
 
 Reset
@@ -536,9 +562,9 @@ Let ``a`` be the first cycle in which ``rst_n`` is low at a rising edge and
 * Every register returns to its reset value, so ``CONTROL.receive_enable`` is
   0 and tones and packet ends are dropped until a config write sets it. The
   detector sets it only between packets.
-* Every pass, held phasor, pending reply, correlation in flight and output
-  buffer entry is dropped, and the tracker's loop returns to zero phase. No
-  row of the old packet leaves in cycle ``a + 4`` or later.
+* Every pass, held phasor, waiting status beat, pending reply, correlation in
+  flight and output buffer entry is dropped, and the tracker's loop returns to
+  zero phase. No row of the old packet leaves in cycle ``a + 4`` or later.
 * The banks are not cleared. The first LTF symbol of a packet writes every
   word without reading it, so old contents never reach a result.
 
@@ -547,6 +573,47 @@ before the next packet.
 Beats presented in cycles ``a`` to ``a + 2`` can still enter the pipeline,
 but the reset wipes their effect.
 
+Revisions
+---------
+
+Release 1.0 holds A0 and B0, and B0 is A0 with two changes (section B0
+stepping).
+A1 and B1 are A0 and B0 with the mends of four faults at the ports
+(Wismar-CE plan, section A1 and B1), so B1 is A1 with B0's changes.
+A1 and B1 have A0's and B0's pins, register maps and spacing rules.
+``IDENTIFICATION`` reads 0x5743_0001 in all four, so no register tells A1
+from A0 or B1 from B0.
+
+This specification holds for A0 except in the four points below, and B0
+differs from B1 in the same four points.
+
+* Early pilots of the next symbol. A pilot of a data symbol presented within
+  29 cycles after the cycle in which all four lanes carry the last pilot
+  tones of the symbol before forms its residual with the prediction from
+  before that symbol. This needs the pilot at tone 13 or lower and its symbol
+  started soon after those last pilot tones, which the spacing rules allow
+  when a symbol holds idle cycles before its last pilot tone. The phasors of
+  that symbol's pass then differ from the tracker numerics of the plan, and
+  through the loop filter so do the later passes, ``PHASE`` and ``SLOPE``.
+* Replies. Each reply holds lane 0 for three cycles, so each reply that leaves
+  between two beats of lane 0 delays the beats behind it by up to three
+  cycles, which adds to the bounds given with ``ready`` high. A pass on lane 0
+  grows by three cycles a reply. A reply is presented within 16 cycles of its
+  read, and reads at least 16 cycles apart are never dropped. Reads during
+  passes at the minimum symbol spacing can make lane 0 fall behind until its
+  passes are cut as an overrun.
+* Cut while the lane is stopped. A pass cut while its lane is stopped can
+  leave part of a row in the segment. When the lane moves again, one extra
+  row marked tone 0, row 0 leaves ahead of the next pass, with entry 0 from
+  the cut pass and entry 1 from the next pass's first row, and the next pass
+  follows whole. With ``ready`` high the status beat after a cut by the next
+  packet's first LTF tone is presented at most 8 cycles after that tone.
+* Status beat at a packet start. A packet start that finds the old packet's
+  status beat still waiting for a stopped lane leaves the beat behind the new
+  packet's rows, and both packet ends then share one beat, which carries
+  ``STATUS`` as it stands when the beat leaves. The old packet's end gets no
+  beat of its own.
+
 B0 stepping
 -----------
 
@@ -554,6 +621,8 @@ B0 has A0's ports, timing, spacing rules and register map, with two
 differences: edge smoothing in every segment and the pilot-loss flag in the
 tracker (Wismar-CE plan, section B0 stepping).
 Every B0 part has both.
+B1 has the same two differences from A1, and what this section says of B0
+holds for B1.
 
 Segments in B0
 ~~~~~~~~~~~~~~
@@ -641,7 +710,7 @@ lanes carry them in the same cycle.
   in that cycle.
 
 Both delays are A0's, measured on the A0 RTL at ``WEIGHT_SUM`` and at the
-gain registers, and B0 keeps them.
+gain registers, and B0, A1 and B1 keep them.
 
 .. list-table::
    :header-rows: 1

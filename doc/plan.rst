@@ -34,6 +34,11 @@ on lane 0 of the matrix bus.
 
 The top holds the pin flops, the output buffers, the config decoder, the
 packet sequencer and the reset synchronizer.
+A read reply waits in one reply register and is written into lane 0's output
+buffer in a cycle in which segment 0 sends no beat.
+At ``LANES`` = 1 rows come at most every other cycle, so a reply never holds
+segment 0. At ``LANES`` = 2 a reply that has waited behind three beats holds
+it for one cycle.
 
 Sequence of a packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -49,8 +54,14 @@ Sequence of a packet
    load into all segments, and the pass of that symbol sends all 2,048 rows.
 4. A loop that closes while the previous pass is stalled by ``ready`` waits
    in a one-deep holding register. A second one, or the next packet's LTF,
-   cuts the running pass and sets the overrun flag.
-5. After the packet end each segment sends a status beat.
+   cuts the running pass and sets the overrun flag. The cut empties the
+   segment's row stages at once, also while the lane is stopped, so that no
+   part of a cut row joins the next pass.
+5. After the packet end each segment sends a status beat. A packet start that
+   finds the old packet's beat still waiting for a stopped lane keeps it
+   apart as an owed beat, with that packet's length code and overrun flag,
+   and the unpack waits until it has left, so it goes out ahead of the new
+   packet's first row. One owed beat is kept.
 
 The interface specification gives the spacing rules, the overrun and reset
 behaviour and the outcome wherever requests meet.
@@ -486,10 +497,16 @@ A beat of kind 0 with symbol 0 (the first LTF symbol, packet start) also
 clears phase, slope and both rates, and drops every pilot and solve in flight.
 Other beats, packet end included, change nothing, so the last symbol's pilots
 are never cut off.
-Symbols start at least 2,200 cycles apart, so a symbol's pilots and solve are
-always done before the next data symbol starts.
 Phasor outputs are not touched, because pass 0 uses identity phasors of its
 own.
+
+The solve of a symbol is not always done when the next symbol's first pilots
+arrive.
+The next data symbol may start 16 cycles after the last pilot tone (Wismar-CE
+interface, Symbol spacing), and its first pilots can then leave the vectoring
+CORDIC up to 11 cycles before the loop filter has taken the closed symbol.
+They wait in the waiting line (below), so that their residuals use the new
+prediction.
 
 Vectoring CORDIC
 ~~~~~~~~~~~~~~~~
@@ -527,6 +544,13 @@ With ``phase`` and ``slope`` the prediction for the current symbol:
 * ``r = wrap(((z - p20) mod 2^20 + 8) >>> 4, 16)``
 
 ``r`` wraps at half a turn.
+The RTL forms ``r`` in one sum, as bits 26:11 of
+``((z << 7) - (phase << 3) - slope*k + 1087) mod 2^27``.
+The constant holds the 64 of ``p20``, the 8 of ``r`` (1024 at this scale) and
+127, which turns the floor of ``p20`` into the floor of the whole sum.
+The two forms agree on two million random ``z``, ``phase``, ``slope`` and
+``k``.
+
 The prediction is zero at a packet start, so the fit of the first data symbol
 holds only while its received phase (common phase plus slope times ``k``) lies
 within half a turn of zero at every pilot, and the fit of a later symbol only
@@ -714,6 +738,10 @@ The small-angle product of the rotation CORDIC is the exception.
 Its multiplier ``m`` has eight signed digits, so ``x*2^19 - y*m`` is one
 carry-save sum of nine shifted terms, about as deep as the two iterations of
 the other stages, and it takes one stage.
+The product ``slope*k`` of the residual is the other exception.
+Its two half products are summed in the residual stage together with the
+angle and the phase, so ``slope`` is taken one cycle before the residual and
+``phase`` in the residual's own cycle.
 Accumulators wider than 24 bits add their low 24 bits in one stage and the
 high part with the registered carry in the next.
 The solve handles one symbol at a time, so two multipliers of 26 by 20 bits
@@ -768,8 +796,52 @@ From the tracker's pins it is one cycle more.
      - 45
 
 The loop filter updates the prediction three cycles after the errors, while
-the phasors are still being formed from the old prediction, and long before the
-next symbol's pilots.
+the phasors are still being formed from the old prediction.
+
+Waiting line
+~~~~~~~~~~~~
+
+Cycles here count from the cycle in which the closing pilot of a symbol leaves
+the queue.
+That pilot is in CORDIC stage 7 in cycle 8, the sums are complete in cycle 16,
+and the loop filter loads the new phase and slope at the end of cycle 32.
+The next symbol's tone 1 reaches the pins 17 cycles after the last pilot tone
+at the earliest, and the closing pilot waited three cycles behind the other
+three last pilots, so the next symbol's first pilot leaves the queue in cycle
+14 and is in stage 7 in cycle 22, 11 cycles before the new ``slope`` is
+loaded.
+
+* A pilot waits when it is in stage 7 while a closing pilot has passed stage 7
+  and the loop filter has not yet loaded. It also waits when the pilot ahead
+  of it waits, or when any place of the line but the last holds a pilot.
+* A waiting pilot goes from the CORDIC into a line of 11 places and enters the
+  residual stage from the last place, 11 cycles later than it would have. Its
+  tone reaches the slope half products from two places before the end, and
+  they take ``slope`` one place before the end.
+* Pilots behind a waiting one follow it until the line is empty, so the first
+  and last pilots of a symbol keep their places in the sums.
+
+A pilot waits only if the last pilot of the symbol before is at tone 998 or
+later and the waiting pilot is at tone 11 or earlier, because the next symbol
+starts at least 16 cycles after the last pilot tone and after tone 1023.
+The pilot positions are the same in every symbol of a packet, so the closing
+pilot of a symbol with waiting pilots is again at tone 998 or later, at least
+984 cycles behind the first of them, and the line is empty long before it
+arrives.
+The closing pilot therefore never waits under the spacing rules, and the pilot
+loop keeps the count of Budgets, Latency.
+The line has no margin, so a cycle more in the solve or the loop filter needs
+a longer line.
+
+The line holds the angle, the weight and the first and last flags (38 bits)
+in every place, and the tone in the first 9.
+Each place holds the complement of the place before, because the flops have
+an inverted output only, so the line needs no inverters.
+One clock gate serves the whole line, enabled while a pilot enters it or any
+place but the last holds one.
+With the valid bits, the two flags and the tone registers, the line adds 563
+flops and replaces A0's product and predicted-phase registers (44 flops after
+synthesis), 519 more in all.
 
 Multipliers
 ~~~~~~~~~~~
@@ -780,7 +852,7 @@ Multipliers
    * - Step
      - Multipliers
      - Operand widths
-   * - Predicted phase (27 bits kept)
+   * - Predicted phase (half products, summed in the residual stage)
      - 1
      - 24 x 12
    * - Weighted terms
@@ -954,7 +1026,8 @@ synthesis (run S3), and the figures are those of the layouts since run R14.
   the top's row, channels and feed points are set on it. The RTL change after
   the freeze fills 46.13% of its core.
 * Tracker. It takes the segment's height, so that the row has one height, and
-  its width from 58% utilization: 22.25 x 259.95 um.
+  its width from 58% utilization: 22.25 x 259.95 um. A1 keeps this outline
+  at about 61% (section A1 and B1).
 * Row. The four segments stand from west to east, each above its own 115 bus
   pins, with the tracker between segment 1 and segment 2 over the full
   height. The die is twice as wide as it is high, and its height is the row's
@@ -1404,3 +1477,64 @@ Every A0 case regenerates byte for byte with the model at A0.
 * The largest weight sum in the cases is 526,343, so the zero test of the
   pilot-loss compare is exercised on ``S0[19:18]`` but not on
   ``S0[21:20]``.
+
+A1 and B1
+---------
+
+A1 is A0 with the mends of four faults at the block's ports, and B1 is B0
+with the same mends.
+A0 and B0 stay as release 1.0 built them, and A0's RTL, testbench and scripts
+are unchanged.
+The interface specification describes A1, and its section Revisions gives
+what A0 and B0 do differently at the pins.
+A1 and B1 have A0's and B0's pins, register maps and spacing rules.
+
+The mends are patches in eco/a1/rtl/, applied in name order to a copy of
+rtl/ with ``patch -p1 --fuzz=0``.
+B1's RTL is A1's with B0's patches on top, which apply unchanged.
+``make a1-sources`` builds both in build/a1, A1's sources in build/a1/rtl/ and
+build/a1/tb/ and B1's in build/a1/build/b0/.
+A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Change
+   * - ``eco/a1/rtl/residual_prediction.patch``
+     - Early pilots of the next symbol formed their residual with the previous
+       prediction (design review, R26).
+     - The waiting line and the residual in one sum in ``ce_pilot_fit``, with
+       the CORDIC's stage 6 and 7 outputs that they need (Tracker numerics,
+       Residual, Pipeline and Waiting line).
+   * - ``eco/a1/rtl/reply_slot.patch``
+     - Each reply held lane 0 for three cycles (R27).
+     - ``ce_reply_merge`` writes a reply in a cycle without a beat from
+       segment 0 (Function).
+   * - ``eco/a1/rtl/pass_cut.patch``
+     - A cut while the lane was stopped sent a mixed row (R28) and lost the
+       old packet's status beat (R29).
+     - ``ce_output_pass`` empties its row stages on a cut and keeps the old
+       packet's beat apart at a packet start (Sequence of a packet).
+   * - ``eco/a1/flow/tracker_outline.patch``
+     - None
+     - The tracker's flow takes A0's outline instead of one from
+       utilization.
+
+A1 keeps A0's partition outlines, so the top's floorplan, channels and feed
+points stay A0's.
+The waiting line makes the tracker larger. Synthesis gives 22,229 cells
+(3,623 registers) and 3,151.7 um2 for A1's tracker, against 21,681 cells
+(3,104 registers) and 2,995.0 um2 for A0's, 5.2% more area.
+In A0's core of 20.09 x 257.58 um the cells then fill about 61%, where A0's
+filled 58%.
+This misses the specification's starting utilization of 58% for the tracker,
+and we keep the miss so that the top's floorplan stays A0's.
+
+The cases ``early_pilots``, ``reply_polling``, ``cut_stopped_row`` and
+``cut_stopped_status`` show the four faults, and their ``b0_`` versions show
+them on B0.
+A0 and B0 fail them.
+The reference model, the testbench and every other case are A0's and B0's,
+and A1 and B1 must pass them as A0 and B0 do.
