@@ -13,7 +13,7 @@ BLACK_BOXES_wismar_ce := $(PARTITIONS)
 RTL_FILES := $(wildcard rtl/*.sv)
 PYTHON ?= python3
 
-.PHONY: all synth early equiv ci ci-function ci-flow ci-early reset-check pilot-loop clean-synth \
+.PHONY: all synth early equiv ci ci-function ci-flow ci-early ci-a1 ci-function-a1 ci-flow-a1 reset-check pilot-loop clean-synth \
 	$(addprefix synth-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
 	$(addprefix place-,$(LEVELS)) $(addprefix check-,$(LEVELS)) $(addprefix picture-,$(LEVELS)) \
 	$(addprefix equiv-,$(LEVELS)) $(addprefix equiv-placed-,$(LEVELS))
@@ -130,7 +130,9 @@ ci:
 	wait $$function_pid; function_status=$$?; \
 	cat $(CI_DIR)/function.log; \
 	echo "ci: flow exit $$flow_status, function checks exit $$function_status"; \
-	test $$flow_status -eq 0 && test $$function_status -eq 0
+	$(MAKE) ci-a1; a1_status=$$?; \
+	echo "ci: A0 and B0 flow exit $$flow_status, function checks exit $$function_status; A1 and B1 exit $$a1_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0 && test $$a1_status -eq 0
 
 ci-flow: synth b0-sources synth-b0-aligned-ce_tracker place-ce_segment check-ce_segment equiv-placed-ce_segment ci-early
 
@@ -645,6 +647,8 @@ scan-shift-b0-wismar_ce: build/pnr/wismar_ce/b0/final.v $(addprefix scan-shift-b
 # configuration reads without a build, and frozen-lists-check holds the committed table to the
 # one that the build gives.
 FROZEN_OUT ?= signoff
+FROZEN_START_PREFIX ?=
+FROZEN_OPTIONS ?=
 .PHONY: frozen-lists frozen-lists-check $(addprefix frozen-list-,$(PARTITIONS)) \
 	$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS)))
 
@@ -652,7 +656,7 @@ $(addprefix frozen-list-,$(PARTITIONS)): frozen-list-%: build/pnr/%/b0/final.def
 	mkdir -p $(FROZEN_OUT)
 	$(PYTHON) scripts/frozen_except.py $* --patch build/pnr/$*/b0/eco.patch \
 		--report build/pnr/$*/reports/asap7/$*/$(B0_VARIANT)/6_0_patch.txt \
-		--start build/pnr/$*/final.def -o $(FROZEN_OUT)/$*-b0.frozen.toml
+		--start $(FROZEN_START_PREFIX)build/pnr/$*/final.def $(FROZEN_OPTIONS) -o $(FROZEN_OUT)/$*-b0.frozen.toml
 
 frozen-lists: $(addprefix frozen-list-,$(PARTITIONS))
 
@@ -806,3 +810,205 @@ signoff-b0:
 	$(MAKE) -k signoff-b0-scripts || status=1; \
 	$(release_wait); \
 	exit $$status
+
+# A1 AND B1
+# A1 is A0 with the mends of eco/a1, laid out anew, and B1 is B0's ECOs on A1's layouts. Both are
+# built in a tree of their own, build/a1, that holds the project's sources with A1's RTL and
+# testbench in rtl/ and tb/, and B1's patches in eco/b0: B0's, with a copy from eco/b1 in place of
+# any that had to be rebased on A1. The tree's own Makefile then builds A1 with A0's rules and B1
+# with B0's, so that A0, B0 and their records stay as release 1.0 built them. A1's feed points and
+# B1's [frozen] tables are committed as signoff/LEVEL-a1.feeds.toml and signoff/LEVEL-b1.frozen.toml,
+# and the tree gets them under the names that its rules read. Files are copied into the tree only
+# where their contents change, so that the tree's date-driven stages stay valid across checkouts.
+A1_TREE := build/a1
+A1_STAGE := build/a1_stage
+A1_PATCHES = $(sort $(wildcard eco/a1/rtl/*.patch)) $(sort $(wildcard eco/a1/tb/*.patch)) \
+	$(sort $(wildcard eco/a1/flow/*.patch))
+A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl tb eco model doc
+A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS)
+
+.PHONY: a1-tree a1-sources
+a1-tree:
+	rm -rf $(A1_STAGE)
+	mkdir -p $(A1_STAGE) $(A1_TREE)
+	cp -r $(A1_TREE_FOLDERS) $(A1_STAGE)/
+	for patch in $(A1_PATCHES); do \
+		echo "a1: applying $$patch"; \
+		patch -p1 -d $(A1_STAGE) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rm -rf $(A1_STAGE)/eco/a1 $(A1_STAGE)/eco/b1
+	for patch in $(patsubst eco/b1/%,%,$(wildcard eco/b1/rtl/*.patch eco/b1/tb/*.patch)); do \
+		test -f eco/b0/$$patch || { echo "a1: eco/b1/$$patch rebases no patch of eco/b0"; exit 1; }; \
+		cp eco/b1/$$patch $(A1_STAGE)/eco/b0/$$patch; \
+	done
+	for level in $(LEVELS); do \
+		if [ -f signoff/$$level-a1.feeds.toml ]; then \
+			cp signoff/$$level-a1.feeds.toml $(A1_STAGE)/signoff/$$level.feeds.toml; \
+		fi; \
+	done
+	rsync -rc --delete --exclude /build --exclude /tests $(A1_STAGE)/ $(A1_TREE)/
+	ln -sfn $(CURDIR)/tests $(A1_TREE)/tests
+	rm -rf $(A1_STAGE)
+
+# A1's sources are the tree's rtl/ and tb/, and B1's the tree's build/b0/rtl and tb.
+a1-sources: a1-tree
+	$(A1_MAKE) b0-sources
+
+# A1 AND B1 SIGN-OFF
+# The same schedule as A0's and B0's, with the layouts built in the tree and the sign-off command
+# run here on the A1 and B1 configurations. Their runs go into build/signoff/a1, A1's under the
+# level's name and B1's under LEVEL-b0, the names from which the tree's scripts read them.
+A1_SIGNOFF_DIR := $(SIGNOFF_DIR)/a1
+A1_RELEASE_DIR := $(A1_SIGNOFF_DIR)/release
+A1_SCRIPT_ARGS = SIGNOFF_DIR=$(CURDIR)/$(A1_SIGNOFF_DIR)
+a1_release_start = if [ "$(RELEASE)" = 1 ]; then mkdir -p $(A1_RELEASE_DIR); \
+	$(MAKE) release-$(1) > $(A1_RELEASE_DIR)/$(1).log 2>&1 & release_pids="$$release_pids $$!"; fi
+
+.PHONY: signoff-a1b1 signoff-a1 signoff-b1 frozen-lists-b1 frozen-lists-b1-check feed-points-a1 \
+	$(addprefix signoff-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))) \
+	$(addprefix release-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS)))
+
+signoff-a1b1: RELEASE := 1
+signoff-a1b1:
+	status=0; release_pids=""; \
+	$(MAKE) signoff-a1 RELEASE=1 || status=1; \
+	$(call a1_release_start,wismar_ce-a1); \
+	$(MAKE) signoff-b1 RELEASE=1 TOP_RUN_WAITS_FOR="$$release_pids" || status=1; \
+	$(release_wait); \
+	echo "== release runs"; \
+	for name in $(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS)); do \
+		echo "$$name: $$(grep -h "^SIGNOFF" $(A1_RELEASE_DIR)/$$name.log 2>/dev/null || echo 'no verdict in the release run')"; \
+	done; \
+	exit $$status
+
+# A level's sign-off run names its configuration, and the folder the name that the tree reads.
+a1_folder = $(if $(filter %-b1,$(1)),$(patsubst %-b1,%-b0,$(1)),$(patsubst %-a1,%,$(1)))
+a1_level = $(firstword $(subst -, ,$(1)))
+
+$(addprefix release-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))): release-%:
+	mkdir -p $(A1_RELEASE_DIR)
+	$(call measure,a1/release-$*) signoff run signoff/$*.toml --release \
+		-j $(RELEASE_JOBS_$(call a1_level,$*)) --out $(A1_RELEASE_DIR)/$*
+
+$(addprefix signoff-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))): signoff-%:
+	mkdir -p $(A1_SIGNOFF_DIR)
+	$(call measure,a1/$*) signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$(call a1_level,$*)) --record \
+		--out $(A1_SIGNOFF_DIR)/$(call a1_folder,$*)
+
+signoff-a1: a1-sources
+	command -v /usr/bin/time >/dev/null || { echo "signoff-a1: /usr/bin/time is missing"; exit 1; }
+	mkdir -p $(A1_SIGNOFF_DIR)
+	$(A1_MAKE) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
+	status=0; \
+	$(MAKE) signoff-ce_segment-a1 > $(A1_SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
+	$(MAKE) signoff-ce_tracker-a1 > $(A1_SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
+	$(A1_MAKE) gds-wismar_ce TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS) && $(A1_MAKE) feed-points-check; top_status=$$?; \
+	wait $$segment_pid || status=1; \
+	wait $$tracker_pid || status=1; \
+	release_pids=""; \
+	$(call a1_release_start,ce_segment-a1); \
+	$(call a1_release_start,ce_tracker-a1); \
+	if [ $$top_status -eq 0 ]; then \
+		$(MAKE) signoff-wismar_ce-a1 > $(A1_SIGNOFF_DIR)/wismar_ce.log 2>&1 || status=1; \
+	else \
+		status=1; \
+	fi; \
+	for level in $(LEVELS); do echo "== $$level-a1"; tail -n 30 $(A1_SIGNOFF_DIR)/$$level.log; done; \
+	$(A1_MAKE) -k signoff-scripts $(A1_SCRIPT_ARGS) || status=1; \
+	$(release_wait); \
+	exit $$status
+
+signoff-b1: a1-sources
+	command -v /usr/bin/time >/dev/null || { echo "signoff-b1: /usr/bin/time is missing"; exit 1; }
+	mkdir -p $(A1_SIGNOFF_DIR)
+	$(A1_MAKE) eco-b0-ce_segment eco-b0-ce_tracker synth-b0-aligned-ce_segment synth-b0-aligned-ce_tracker \
+		$(B0_VIEWS)
+	$(MAKE) frozen-lists-b1-check
+	status=0; \
+	$(MAKE) signoff-ce_segment-b1 > $(A1_SIGNOFF_DIR)/ce_segment-b0.log 2>&1 & segment_pid=$$!; \
+	$(MAKE) signoff-ce_tracker-b1 > $(A1_SIGNOFF_DIR)/ce_tracker-b0.log 2>&1 & tracker_pid=$$!; \
+	$(A1_MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS); top_status=$$?; \
+	wait $$segment_pid || status=1; \
+	wait $$tracker_pid || status=1; \
+	release_pids=""; \
+	$(call a1_release_start,ce_segment-b1); \
+	$(call a1_release_start,ce_tracker-b1); \
+	for pid in $(TOP_RUN_WAITS_FOR); do \
+		echo "waiting for process $$pid (A1's release run of the top) before B1's top run"; \
+		while kill -0 $$pid 2>/dev/null; do sleep 20; done; \
+	done; \
+	if [ $$top_status -eq 0 ]; then \
+		$(MAKE) signoff-wismar_ce-b1 > $(A1_SIGNOFF_DIR)/wismar_ce-b0.log 2>&1 || status=1; \
+		$(call a1_release_start,wismar_ce-b1); \
+	else \
+		status=1; \
+	fi; \
+	for level in $(LEVELS); do echo "== $$level-b1"; tail -n 30 $(A1_SIGNOFF_DIR)/$$level-b0.log; done; \
+	$(A1_MAKE) -k signoff-b0-scripts $(A1_SCRIPT_ARGS) || status=1; \
+	$(release_wait); \
+	exit $$status
+
+# B1's [frozen] tables name the tree's A1 layouts as their start.
+FROZEN_B1_DIR := $(A1_SIGNOFF_DIR)/frozen
+FROZEN_B1_OUT ?= signoff
+
+frozen-lists-b1:
+	rm -rf $(FROZEN_B1_DIR)
+	mkdir -p $(FROZEN_B1_DIR) $(FROZEN_B1_OUT)
+	$(A1_MAKE) frozen-lists FROZEN_OUT=$(CURDIR)/$(FROZEN_B1_DIR) FROZEN_START_PREFIX=$(A1_TREE)/ \
+		'FROZEN_OPTIONS=--revision B1 --base A1 --target frozen-lists-b1'
+	for partition in $(PARTITIONS); do \
+		cp $(FROZEN_B1_DIR)/$$partition-b0.frozen.toml $(FROZEN_B1_OUT)/$$partition-b1.frozen.toml || exit 1; \
+	done
+
+frozen-lists-b1-check:
+	$(MAKE) frozen-lists-b1 FROZEN_B1_OUT=$(A1_SIGNOFF_DIR)/frozen_check
+	for partition in $(PARTITIONS); do \
+		cmp signoff/$$partition-b1.frozen.toml $(A1_SIGNOFF_DIR)/frozen_check/$$partition-b1.frozen.toml || \
+			{ echo "the frozen table of $$partition-b1 differs from the build: run make frozen-lists-b1"; exit 1; }; \
+	done
+
+# A1's feed points, read from the tree's layouts.
+feed-points-a1: a1-tree
+	$(A1_MAKE) feed-points
+	for level in $(LEVELS); do cp $(A1_TREE)/signoff/$$level.feeds.toml signoff/$$level-a1.feeds.toml || exit 1; done
+
+# A1 AND B1 IN CONTINUOUS INTEGRATION
+# After A0's checks: A1's and B1's sources, the function checks of their six configurations, the
+# reset check and the pilot loop on both, and A1's synthesis, its segment's flow through placement
+# with its checks and equivalence, and the early constraint check of every A1 level.
+CI_A1_DIR := $(CI_DIR)/a1
+CI_A1_CONFIGS := $(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))
+
+ci-a1: a1-sources
+	mkdir -p $(CI_A1_DIR)
+	$(MAKE) ci-function-a1 > $(CI_A1_DIR)/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) ci-flow-a1; flow_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	cat $(CI_A1_DIR)/function.log; \
+	echo "ci-a1: flow exit $$flow_status, function checks exit $$function_status"; \
+	test $$flow_status -eq 0 && test $$function_status -eq 0
+
+ci-function-a1:
+	mkdir -p $(CI_A1_DIR)
+	$(A1_MAKE) reset-check pilot-loop reset-check-b0 pilot-loop-b0
+	pids=""; \
+	for name in $(CI_A1_CONFIGS); do \
+		signoff run signoff/$$name.toml --only lock,design,bench,mutants,coverage -j $(CI_A1_JOBS) \
+			--out $(CI_A1_DIR)/$$name > $(CI_A1_DIR)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(CI_A1_CONFIGS); do echo "== $$name"; cat $(CI_A1_DIR)/$$name.log; done; \
+	exit $$status
+
+CI_A1_JOBS ?= 2
+
+ci-flow-a1:
+	$(A1_MAKE) synth place-ce_segment check-ce_segment equiv-placed-ce_segment
+	for level in ce_tracker wismar_ce; do \
+		signoff run signoff/$$level-a1.toml --early $(A1_TREE)/build/synth/$$level/synth.v -j $(SIGNOFF_JOBS) \
+			--out $(CI_A1_DIR)/early_$$level || exit 1; \
+	done
+	signoff run signoff/ce_segment-a1.toml --early $(A1_TREE)/build/pnr/ce_segment/placed.def -j $(SIGNOFF_JOBS) \
+		--out $(CI_A1_DIR)/early_ce_segment
