@@ -502,6 +502,97 @@ def early_pilots(stimulus):
     read_tracker_results(stimulus)
 
 
+# Pilots every fourth tone from tone 1, so that the tracker's queue passes them on
+# one a cycle and all but the last pilot of each segment follow the first one
+# through the waiting line
+DENSE_PILOTS = tuple(1 + 4 * m for m in range(15)) + (1022,)
+SEGMENT_TURN = (0.0, 0.09, -0.06, 0.13)     # rad, on each segment's channel
+FLUSH_RESET_AFTER = 40        # first tone of the cut data symbol to rst_n low
+FLUSH_RESET_CYCLES = 2
+
+
+class TurnedChannel:
+    def __init__(self, channel_model, angles):
+        self.channel = channel_model
+        self.turns = [np.exp(1j * angle) for angle in angles]
+
+    def at(self, seg, tone):
+        return self.channel.at(seg, tone) * self.turns[seg]
+
+
+# Each segment's channel turns by its own angle in the data symbols, one way in
+# even symbols and back in odd ones, so the residuals differ from segment to
+# segment and the fit depends on the tone of every pilot.
+class TurningSource(OpenBandSource):
+    def data(self, symbol):
+        base = self.channel
+        sign = -1 if symbol % 2 else 1
+        self.channel = TurnedChannel(base, [sign * turn for turn in SEGMENT_TURN])
+        try:
+            return super().data(symbol)
+        finally:
+            self.channel = base
+
+
+def dense_configure(stimulus):
+    extra = [(1, segment.GUARD_LOW, OPEN_BAND[0][0]), (1, segment.GUARD_HIGH, OPEN_BAND[0][1]),
+             (1, segment.DC_LOW, segment.TONES - 1), (1, segment.DC_HIGH, 0)]
+    extra += [(1, segment.PILOT_POSITION + m, position) for m, position in enumerate(DENSE_PILOTS)]
+    stimulus.configure(extra=extra)
+
+
+def dense_packet(stimulus, source, symbols, end=True):
+    # Every data symbol but the last holds idle cycles before its last pilot
+    # tone, and the next one starts 16 cycles after that tone.
+    last_pilot = DENSE_PILOTS[-1]
+    follow = last_pilot + EARLY_IDLE + PILOT_TO_SYMBOL
+    starts = stimulus.packet(source, symbols, data_starts=[None] + [follow] * (symbols - 1),
+                             data_gaps={n: {last_pilot: EARLY_IDLE} for n in range(symbols - 1)}, end=end)
+    data = starts[-symbols:]
+    for before, after in zip(data, data[1:]):
+        assert after - (before + last_pilot + EARLY_IDLE) == PILOT_TO_SYMBOL
+        assert after - before >= SYMBOL_SPACING[stimulus.lanes]
+    return starts
+
+
+def early_pilots_dense(stimulus):
+    dense_configure(stimulus)
+    ch = channel.Channel(4001, 500, (0, 40, 90))
+    source = TurningSource(ch, 4002, phase_per_symbol=0.35, slope_per_tone=2.5e-4, guard=OPEN_BAND,
+                           pilots=DENSE_PILOTS)
+    starts = dense_packet(stimulus, source, 4)
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[stimulus.lanes] + EARLY_IDLE)
+    read_tracker_results(stimulus)
+
+
+def early_pilots_flush(stimulus):
+    # A packet start cannot reach pilots that wait: they belong to a data symbol
+    # that started less than 100 cycles before, and the next symbol may start
+    # only 4,300 cycles after it. A short reset takes its place, in data symbol
+    # 2 while its first pilots wait for the loop filter to take symbol 1.
+    dense_configure(stimulus)
+    ch = channel.Channel(4101, 500, (0, 50, 110))
+    source = TurningSource(ch, 4102, phase_per_symbol=-0.4, slope_per_tone=-2.0e-4, guard=OPEN_BAND,
+                           pilots=DENSE_PILOTS)
+    starts = dense_packet(stimulus, source, 3, end=False)
+    del stimulus.cycles[starts[-1] + FLUSH_RESET_AFTER:]
+    for _ in range(FLUSH_RESET_CYCLES):
+        stimulus.add(rst_n=0)
+
+    # A read in the first cycle after the reset, and the tracker's results back at zero
+    stimulus.idle_until(stimulus.now + wismar_ce.RESET_DEPTH)
+    stimulus.read(0, 0x00)
+    read_tracker_results(stimulus)
+
+    dense_configure(stimulus)
+    ch = channel.Channel(4103, 500, (0, 60))
+    source = TurningSource(ch, 4104, phase_per_symbol=0.5, slope_per_tone=1.5e-4, guard=OPEN_BAND,
+                           pilots=DENSE_PILOTS)
+    starts = dense_packet(stimulus, source, 2)
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[stimulus.lanes] + EARLY_IDLE)
+    read_tracker_results(stimulus)
+
+
 # Lane 0 is stopped long enough during the pass of data symbol 0 that it ends
 # POLL_MARGIN cycles before the phasors of data symbol 2 arrive, which would
 # otherwise cut it. Reads of IDENTIFICATION every READ_MINIMUM cycles in the
@@ -749,6 +840,8 @@ CASE_BUILDERS = {
     'no_data': no_data,
     'window_rounding': window_rounding,
     'early_pilots': early_pilots,
+    'early_pilots_dense': early_pilots_dense,
+    'early_pilots_flush': early_pilots_flush,
     'reply_polling': reply_polling,
     'cut_stopped_row': cut_stopped_row,
     'cut_stopped_status': cut_stopped_status,
@@ -821,8 +914,23 @@ def check_cut_stopped_status(block):
     assert words[0] == words[1] and words[0] & 1, 'status words %s' % words
 
 
+def check_early_pilots_dense(block):
+    whole_packets(block, (0,))
+    assert block.fits == [True] * 4, 'every data symbol must give a valid fit: %s' % block.fits
+
+
+def check_early_pilots_flush(block):
+    assert all(any(isinstance(g, tuple) for g in lane.groups) for lane in block.lane), 'reset marker missing'
+    whole_packets(block, (1,))
+    assert block.fits == [True] * 4, 'both packets must give valid fits: %s' % block.fits
+    after_reset = [reply & 0xFFFFFFFF for reply in block.replies[:4]]
+    assert after_reset == [wismar_ce.IDENTIFICATION, 0, 0, 0], 'reads after the reset give %s' % after_reset
+
+
 CASE_CHECKS = {
     'reply_polling': check_reply_polling,
+    'early_pilots_dense': check_early_pilots_dense,
+    'early_pilots_flush': check_early_pilots_flush,
     'cut_stopped_row': check_cut_stopped_row,
     'cut_stopped_status': check_cut_stopped_status,
     'limits': check_limits,

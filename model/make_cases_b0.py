@@ -457,6 +457,8 @@ A0_COUNTERPARTS = {
     'b0_no_data': 'no_data',
     'b0_window_rounding': 'window_rounding',
     'b0_early_pilots': 'early_pilots',
+    'b0_early_pilots_dense': 'early_pilots_dense',
+    'b0_early_pilots_flush': 'early_pilots_flush',
     'b0_reply_polling': 'reply_polling',
     'b0_cut_stopped_row': 'cut_stopped_row',
     'b0_cut_stopped_status': 'cut_stopped_status',
