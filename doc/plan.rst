@@ -104,7 +104,9 @@ The configuration must place every pilot at least two tones from a null tone
 and at least four tones from the next pilot, with ``PILOT_POSITION_0`` to
 ``_15`` ascending.
 Other placements give the results these rules compute, which are not useful
-estimates.
+estimates, with one exception in A1 and B1: a pilot at tone 0 of a data
+symbol that starts 16 cycles after the last pilot tone of the symbol before,
+the least that the spacing rules allow (Tracker numerics, Waiting line).
 
 Bank word
 ~~~~~~~~~
@@ -430,6 +432,8 @@ These rules define every result of the tracker bit for bit, with the notation
 of the segment numerics.
 The reference model (model/tracker.py) follows them literally and the RTL must
 match it.
+The one exception is a pilot at tone 0, which the placement rule of Tone
+classes excludes (Waiting line).
 All sums are exact, so the order in which pilots are handled changes no result.
 
 Formats
@@ -546,8 +550,11 @@ With ``phase`` and ``slope`` the prediction for the current symbol:
 ``r`` wraps at half a turn.
 The RTL forms ``r`` in one sum, as bits 26:11 of
 ``((z << 7) - (phase << 3) - slope*k + 1087) mod 2^27``.
-The constant holds the 64 of ``p20``, the 8 of ``r`` (1024 at this scale) and
-127, which turns the floor of ``p20`` into the floor of the whole sum.
+The constant is 1024 + 127 - 64.
+The 1024 is the 8 of ``r`` at this scale, and the 127 turns the floor of
+``p20`` into the floor of the whole sum.
+The 64 that ``p20`` adds before its floor is subtracted, because ``p20``
+itself is subtracted.
 The two forms agree on two million random ``z``, ``phase``, ``slope`` and
 ``k``.
 
@@ -805,11 +812,13 @@ Cycles here count from the cycle in which the closing pilot of a symbol leaves
 the queue.
 That pilot is in CORDIC stage 7 in cycle 8, the sums are complete in cycle 16,
 and the loop filter loads the new phase and slope at the end of cycle 32.
+The placement rule of Tone classes keeps every pilot two tones from a null
+tone, and tone -1 counts as one (Notation), so the earliest pilot is at tone 1.
 The next symbol's tone 1 reaches the pins 17 cycles after the last pilot tone
 at the earliest, and the closing pilot waited three cycles behind the other
-three last pilots, so the next symbol's first pilot leaves the queue in cycle
-14 and is in stage 7 in cycle 22, 11 cycles before the new ``slope`` is
-loaded.
+three last pilots, the longest wait in the queue.
+The next symbol's first pilot then leaves the queue in cycle 14 and is in
+stage 7 in cycle 22, 11 cycles before the new ``slope`` is loaded.
 
 * A pilot waits when it is in stage 7 while a closing pilot has passed stage 7
   and the loop filter has not yet loaded. It also waits when the pilot ahead
@@ -832,16 +841,66 @@ The closing pilot therefore never waits under the spacing rules, and the pilot
 loop keeps the count of Budgets, Latency.
 The line has no margin, so a cycle more in the solve or the loop filter needs
 a longer line.
+A packet start clears the wait flags and the valid bits of the line, as it
+drops every other pilot and solve in flight, so no pilot of the new packet
+waits for a load that will not come.
+
+A pilot at tone 0 breaks the placement rule, and the line does not cover it.
+When the next symbol starts exactly 16 cycles after the last pilot tone, the
+first tone-0 pilot to leave the queue can do so in cycle 13 and reach stage 7
+in cycle 21. Its residual then takes the old ``slope`` and the new ``phase``,
+so the fit of its symbol and every prediction after it differ from these
+rules.
+On a null tone (``GUARD_LOW`` above 0) its weight is 0 and no sum changes.
+A twelfth place would cover tone 0 with 51 more flops at the widths below,
+and we keep 11 places because the rule excludes that placement.
 
 The line holds the angle, the weight and the first and last flags (38 bits)
-in every place, and the tone in the first 9.
+in every place, and the tone in the first 9 places.
 Each place holds the complement of the place before, because the flops have
 an inverted output only, so the line needs no inverters.
-One clock gate serves the whole line, enabled while a pilot enters it or any
-place but the last holds one.
-With the valid bits, the two flags and the tone registers, the line adds 563
-flops and replaces A0's product and predicted-phase registers (44 flops after
-synthesis), 519 more in all.
+The valid bits of the places run on the free-running clock.
+One clock gate serves the data of every place, enabled while a pilot enters
+the line or any place but the last holds one.
+A pilot in the last place enters the residual stage in that cycle, so the
+gate may close under it, and its valid bit clears at the next edge.
+
+The registers of the residual path in the synthesized netlist are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - A0
+     - A1
+   * - Line data, 11 places of 38 bits
+     - 0
+     - 418
+   * - Line tone, 9 places of 12 bits
+     - 0
+     - 108
+   * - Valid bits of the line
+     - 0
+     - 11
+   * - Wait flags (closed symbol pending, pilot waiting)
+     - 0
+     - 2
+   * - Tone at the slope half products and at the residual stage
+     - 0
+     - 24
+   * - Slope half products (A0 also holds their sum)
+     - 69
+     - 45
+   * - Predicted phase
+     - 20
+     - 0
+   * - Total
+     - 89
+     - 608
+
+The low half product has 27 bits, and synthesis removes its three lowest,
+which reach no bit of the residual.
+A1's tracker thus has 519 flops more than A0's.
 
 Multipliers
 ~~~~~~~~~~~

@@ -38,7 +38,7 @@
  
    for (genvar s = 9; s <= 15; s++) begin : g_gate
      ce_clock_gate u_gate (
-@@ -52,43 +58,130 @@
+@@ -52,43 +58,132 @@
      end
    end
  
@@ -91,6 +91,8 @@
 +  assign line_data[0] = {tag[1:0], weight, angle};
 +  assign line_tone[0] = tag[13:2];
 +
++  // The gate may close while a pilot sits in the last place. That pilot enters the residual stage
++  // in the same cycle, and its valid bit, on the free-running clock, clears at the next edge.
 +  ce_clock_gate u_line_gate (
 +    .clk_bb      (clk_bb),
 +    .enable      (line_in_valid | line_busy | !rst_n),
