@@ -16,6 +16,14 @@ R25 was found by the testbench case written for R18.
 R26 to R29 are faults at the ports of A0 and B0, each shown by a testbench
 case, and are mended in A1 and B1 (Wismar-CE plan, section A1 and B1).
 R30 is the limit of the mend of R26.
+R31 to R33 come from a review of the A1 change by a reader who had only the
+requirements, the plan and the interface specification, and who also listed
+seven places where a verifier would have had to guess (reads in one reply
+register, replies held while lane 0 is stopped, a status beat next to a row,
+the cycle at which a status beat takes ``STATUS[0]``, the order of replies
+against status beats, how long ``ready`` must be high before a bound holds,
+and a packet start while pilots wait). Each is now answered in the interface
+specification or the plan.
 No fault was found in the wider step phasor or in holding scan_en in the
 layout, whose SI hold checks stay timed.
 Each fix is in the plan or the interface specification, and no target was
@@ -328,3 +336,34 @@ relaxed.
      - None needed while the pipeline stays as counted. A change to the solve
        or the loop filter must lengthen the line with it.
      - Case ``early_pilots`` and the pilot loop simulation script
+   * - R31
+     - low
+     - A pilot at tone 0 of a data symbol that starts exactly 16 cycles after
+       the last pilot tone of the symbol before reaches CORDIC stage 7 twelve
+       cycles before the load, one more than the line covers. Its residual
+       takes the old ``slope`` and the new ``phase``. The placement rule of
+       the plan (Tone classes) excludes a pilot at tone 0, whose results the
+       plan had still defined.
+     - No change of the RTL: a twelfth place would cost 51 flops for a
+       placement that the rule excludes. The plan names the exception.
+     - A throw-away stimulus with the pilot at tone 1, the earliest legal one,
+       passes on A1; one at tone 0 fails as described
+   * - R32
+     - medium
+     - The interface specification gave one condition for writing a reply
+       into lane 0's buffer, a cycle without a beat of segment 0. With
+       ``matrix_seg0_ready`` low until the buffer is full, every cycle meets
+       it, so a reply would enter a full buffer.
+     - None needed in the RTL, which also requires a buffer that is not full
+       and stops segment 0 while two beats or more wait. The specification
+       now gives the buffer's depth and both conditions.
+     - Case ``reply_polling``; the buffer's own assertion in every bench run
+   * - R33
+     - low
+     - The plan's count of the line's flops (563, and 44 replaced) did not
+       follow from the widths it gave, and its clock gate closes while a
+       pilot waits in the last place, which would repeat that pilot.
+     - The count is now taken from the synthesized netlist (608 registers
+       against A0's 89), and the plan says that the valid bits of the line
+       run on the free-running clock, as they do in the RTL.
+     - Cases ``early_pilots`` and ``early_pilots_dense``

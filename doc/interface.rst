@@ -357,6 +357,17 @@ A beat transfers in a cycle where ``matrix_segS_valid`` and
 A beat that is presented stays unchanged until it transfers, and ``ready`` may
 change in any cycle.
 
+A bound given with ``ready`` high holds when ``ready`` has been high for at
+least 8 cycles before the cycle from which the bound is counted, and stays high
+until the beat is presented.
+After a stop, the beats that waited in the output buffer leave first.
+A status beat or the first row of a held pass whose bound is counted from one
+of the first 8 cycles with ``ready`` high can therefore come up to 2 cycles
+later than the bound.
+The first row of pass 0 or of a data pass keeps its bound whenever ``ready`` is
+high from the cycle the bound is counted from.
+The bounds of replies are given in section Config access.
+
 A pass is 2,048 rows of kind 0, covering tones 0 to 1023 in order with row 0
 and then row 1 of each.
 Null tones are sent with zero entries.
@@ -367,12 +378,23 @@ cycles, both included).
 At ``LANES`` = 2 a segment sends one row a cycle (2,048 cycles from the first
 row to the last, both included).
 
-The status beat (kind 2) carries the segment ``STATUS`` register, read as the
-beat leaves the segment, in bits 31:0 of the packed entries (so
-``entry0_i[5:0]``), with all other bits, ``tone`` and ``row`` zero.
+The status beat (kind 2) carries the segment ``STATUS`` register in bits 31:0
+of the packed entries (so ``entry0_i[5:0]``), with all other bits, ``tone`` and
+``row`` zero.
+The register is read as the beat leaves the segment.
+With ``ready`` high in the 8 cycles before ``P``, the cycle in which the beat is
+first presented, that is cycle ``P - 2``.
+The beat therefore shows a write of 1 to ``STATUS[0]`` presented in cycle
+``P - 6`` or earlier, and not one presented later.
+
 A beat that the next packet's start finds still waiting carries its own
-packet's length code instead, and the overrun flag as it stood at that start
-with the start's own cut included (Where requests meet).
+packet's length code instead (Where requests meet).
+Its overrun flag is the flag as it stands in cycle ``s + 2``, where ``s`` is the
+cycle in which the first LTF tone is presented, and it also takes an overrun
+set at the edge that ends that cycle and the start's own cut.
+A write of 1 to ``STATUS[0]`` presented in cycle ``s - 2`` or earlier clears the
+flag before the beat takes it.
+One presented later clears the register but not the beat.
 
 Config access
 ~~~~~~~~~~~~~
@@ -388,19 +410,66 @@ Beats in cycles ``c + 1`` and ``c + 2`` still see the old value, because the
 word passes the input flops, the register bus and the ``CONTROL`` register
 before it reaches the drop filter.
 Replies of reads leave in the order of the reads.
-A reply waits in one reply register in the top until it is written into the
-lane 0 output buffer, in a cycle in which segment 0 has no beat for it.
-With ``matrix_seg0_ready`` high a reply is presented at most 8 cycles after
-its read, and reads at least 8 cycles apart are never dropped.
+A read presented in cycle ``c`` takes the top's one reply register at the edge
+that ends cycle ``c + 1``, and holds it until its reply is written into the
+lane 0 output buffer.
+The buffer has four entries, the beat presented at the pins and three behind
+it, and segment 0's rows and status beats share them with the replies.
+A reply is written in a cycle in which segment 0 sends no beat and the buffer
+is not full.
+The buffer stops segment 0 while it holds two beats or more, which leaves room
+for the beats that segment 0 still sends after the stop, so a reply can take
+any free entry.
+
+A read presented while an earlier read holds the reply register is dropped.
+It gets no reply, the earlier read keeps its own, and the top ``STATUS[1]`` is
+set at the edge that ends the cycle after the dropped read is presented.
+With ``matrix_seg0_ready`` high, the cycles from a read to its reply at the
+pins are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Cycles to the reply
+   * - Unmapped address
+     - 3 to 5
+   * - Top register
+     - 4 to 6
+   * - Segment or tracker register
+     - 6 to 8
+
+A reply takes longer when it meets a row, and longest when it meets the last
+row of a data pass, because the status beat can follow that row in the next
+cycle.
+A read presented no earlier than the cycle before the previous reply is
+presented finds the reply register free, so reads at least 7 cycles apart are
+never dropped.
 At ``LANES`` = 1 segment 0 sends a row at most every other cycle, so a reply
 delays no row or status beat, and a pass takes 4,096 cycles however often the
 detector reads.
 At ``LANES`` = 2 a pass sends a row every cycle, so a reply that has waited
 behind three beats holds segment 0 for one cycle. Each reply that leaves
 during a pass then adds one cycle to it, which adds to the bounds given with
-``ready`` high, and the figures above become 11 and 10 cycles.
-A read that finds the reply register full gets no reply and sets the top
-``STATUS[1]``.
+``ready`` high, and the longest delay and the read spacing above become 11 and
+10 cycles.
+
+While ``matrix_seg0_ready`` is low, replies fill the free entries of the buffer,
+and once it is full the next reply waits in the reply register.
+At ``LANES`` = 1 segment 0 holds at most three of the entries, so a stopped
+lane 0 holds two to five replies, five when no row or status beat waits.
+At ``LANES`` = 2 its rows can fill all four entries, which leaves one reply.
+Every later read is dropped until the reply in the register enters the buffer.
+When ``ready`` is high again from cycle ``R``, each reply is presented by cycle
+``R + 4`` or by its bound after the read (8 cycles, or 11 at ``LANES`` = 2),
+whichever is later, as long as ``ready`` stays high.
+
+We measured the reply figures above, and the figures of section Matrix output
+for the status beat and for ``ready`` after a stop, in simulation of A1's RTL
+at ``LANES`` = 1, and the reply delays and held replies also at ``LANES`` = 2.
+The bounds after a stop were measured with ``ready`` rising in each cycle
+around the one from which they are counted, with the buffer full of rows or
+replies, and were not checked at ``LANES`` = 2.
 
 Symbol spacing
 ~~~~~~~~~~~~~~
@@ -482,9 +551,12 @@ Where requests meet
      - Cannot happen when the spacing rules hold. The sweep is never stopped,
        so a pilot read that comes too early reads a mix of raw and smoothed
        words and its correlation is undefined.
-   * - Config reply and row on ``matrix_seg0``
-     - The order between them is free. Rows keep their order and replies keep
-       theirs.
+   * - Config reply and a row, status beat or owed beat on ``matrix_seg0``
+     - The order between them is free. Segment 0's beats keep their order and
+       replies keep theirs.
+   * - Read while the reply register holds an earlier read
+     - The later read is dropped and sets the top ``STATUS[1]`` (Config
+       access).
    * - Four correlations reaching the tracker in one cycle
      - The order is free, because the tracker's sums are exact.
    * - Pilots of a data symbol reaching the tracker while the symbol before
