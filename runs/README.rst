@@ -545,6 +545,50 @@ inputs.
      - 0
      - 393, 118 and 0 ECO cells
      - Release 1.0 (R20)
+   * - R21
+     - 86cee2b with A1's patches (98ee49c)
+     - ce_segment, ce_tracker, wismar_ce (A1)
+     - A1 laid out anew on A0's outlines, GDS, whole sign-off with --record (PASS on every level) and the project's scripts (the tracker's utilization fails); timing columns are sign-off's
+     - +18.2, +11.4, +66.0
+     - 0
+     - +7.9, +8.3, +2.9
+     - not read
+     - 0
+     - 34,069, 5,783 and 172,907 um2 die; tracker 60.91% of its core
+     - A1 and the first B1 ECOs
+   * - B1-1
+     - A1's first patches with the B0 patches
+     - ce_segment (B1)
+     - B0's ECO on the first A1 segment layout, stopped by the cell limit
+     - -57.1 (flow, after the stage's repair)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 433 ECO cells against 400
+     - A1 and the first B1 ECOs
+   * - B1-2
+     - 98ee49c with the B0 patches
+     - ce_segment, ce_tracker (B1)
+     - B0's ECOs on R21's layouts: the segment's patch over the cell limit before placement, the tracker's built
+     - tracker -3.2 (flow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - segment 509 cells against 400; tracker 135 cells
+     - A1 and the first B1 ECOs
+   * - T5
+     - A1's patches, not committed rules
+     - ce_segment (A1)
+     - A1's segment as an ECO on A0's routed segment, stopped in the ECO stage
+     - -143.4 (flow, after the stage's repair)
+     - -1,570.7
+     - not read
+     - not read
+     - not run
+     - 122 cells and 4 flops in the patch
+     - A1 and the first B1 ECOs
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

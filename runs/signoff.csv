@@ -14,6 +14,21 @@ ce_segment,setup_slack_ns,0.021682
 ce_segment,synth_cells,66458
 ce_segment,timed_endpoints,44960
 ce_segment,wire_length_um,565267
+ce_segment-a1,bench_full_band_ltf_latency_cycles,21
+ce_segment-a1,bench_ltf_latency_cycles,20
+ce_segment-a1,bench_symbol_cycles,4095
+ce_segment-a1,cell_area_um2,11434.4
+ce_segment-a1,core_area_um2,33201.5
+ce_segment-a1,die_area_um2,34069
+ce_segment-a1,excepted_endpoints,0
+ce_segment-a1,exceptions,2
+ce_segment-a1,hold_slack_ns,0.007887
+ce_segment-a1,period_ns,0.8928
+ce_segment-a1,power_mw,32.5631
+ce_segment-a1,setup_slack_ns,0.018249
+ce_segment-a1,synth_cells,66883
+ce_segment-a1,timed_endpoints,44976
+ce_segment-a1,wire_length_um,567573
 ce_segment-b0,bench_full_band_ltf_latency_cycles,21
 ce_segment-b0,bench_ltf_latency_cycles,20
 ce_segment-b0,bench_symbol_cycles,4095
@@ -45,6 +60,21 @@ ce_tracker,setup_slack_ns,0.012685
 ce_tracker,synth_cells,21681
 ce_tracker,timed_endpoints,12876
 ce_tracker,wire_length_um,108942
+ce_tracker-a1,bench_full_band_ltf_latency_cycles,21
+ce_tracker-a1,bench_ltf_latency_cycles,20
+ce_tracker-a1,bench_symbol_cycles,4095
+ce_tracker-a1,cell_area_um2,3799.61
+ce_tracker-a1,core_area_um2,5174.27
+ce_tracker-a1,die_area_um2,5783.37
+ce_tracker-a1,excepted_endpoints,0
+ce_tracker-a1,exceptions,2
+ce_tracker-a1,hold_slack_ns,0.008297
+ce_tracker-a1,period_ns,0.8928
+ce_tracker-a1,power_mw,0.805916
+ce_tracker-a1,setup_slack_ns,0.011399
+ce_tracker-a1,synth_cells,22229
+ce_tracker-a1,timed_endpoints,14958
+ce_tracker-a1,wire_length_um,117498
 ce_tracker-b0,bench_full_band_ltf_latency_cycles,21
 ce_tracker-b0,bench_ltf_latency_cycles,20
 ce_tracker-b0,bench_symbol_cycles,4095
@@ -77,6 +107,22 @@ wismar_ce,setup_slack_ns,0.055374
 wismar_ce,synth_cells,4054
 wismar_ce,timed_endpoints,9572
 wismar_ce,wire_length_um,198133
+wismar_ce-a1,bench_full_band_ltf_latency_cycles,21
+wismar_ce-a1,bench_ltf_latency_cycles,20
+wismar_ce-a1,bench_symbol_cycles,4095
+wismar_ce-a1,cell_area_um2,1192
+wismar_ce-a1,core_area_um2,171007
+wismar_ce-a1,die_area_um2,172907
+wismar_ce-a1,excepted_endpoints,4
+wismar_ce-a1,exceptions,6
+wismar_ce-a1,hold_slack_ns,0.002925
+wismar_ce-a1,max_delays_ns,0.4464
+wismar_ce-a1,period_ns,0.8928
+wismar_ce-a1,power_mw,133.12
+wismar_ce-a1,setup_slack_ns,0.066011
+wismar_ce-a1,synth_cells,4058
+wismar_ce-a1,timed_endpoints,9572
+wismar_ce-a1,wire_length_um,198074
 wismar_ce-b0,bench_full_band_ltf_latency_cycles,21
 wismar_ce-b0,bench_ltf_latency_cycles,20
 wismar_ce-b0,bench_symbol_cycles,4095

@@ -7,16 +7,23 @@ forms least-squares estimates from the EHT-LTF, smooths them over 1, 3, 5 or
 slope that a pilot tracker measures. It runs on one clock, `clk_bb` at
 1.12 GHz (892.8 ps), in ASAP7, as four segment partitions (`ce_segment`, four
 256x128 SRAMs each), one tracker partition (`ce_tracker`) and a thin top
-(`wismar_ce`). It comes in two steppings: A0, and B0, which adds edge
-smoothing in the segments and a pilot-loss flag in the tracker as ECOs on
-A0's routed layouts.
+(`wismar_ce`). It comes in four steppings. A0, and B0, which adds edge
+smoothing in the
+segments and a pilot-loss flag in the tracker as ECOs on A0's routed layouts,
+make release 1.0. A1 and B1 are A0 and B0 with the mends of four faults at
+the ports, which A0 and B0 keep (interface specification, Revisions).
 
 **Release 1.0 (tag `v1.0`, commit f7384a1): A0 and B0 are signed off.** The
 clean build R20 (one `make signoff` from a fresh clone of commit f7384a1, with
 an empty build folder, exit status 0 in 3 h 18 min) gives `SIGNOFF PASS` on
 every level of both revisions, in the sign-off runs and in the release runs
 (`signoff run --release`), and every project script passes on both
-(run record Release 1.0 (R20)). `signoff/pending` is empty.
+(run record Release 1.0 (R20)). The main branch still builds them unchanged.
+
+**A1 passes sign-off at every level in run R21, which is not a clean build;
+B1 is not laid out**, because B0's ECO on A1's new segment layout misses the
+400-cell limit (run record A1 and the first B1 ECOs). No release holds A1 or
+B1 yet, and `signoff/pending` lists what stays open.
 
 ![Routed top, drawn from run R17, whose sign-off figures R20 repeats](runs/wismar_ce_routed.png)
 
@@ -32,31 +39,37 @@ hold are the sign-off command's, with extracted parasitics at the slow (SS),
 typical and fast (FF) corners in both modes. The runs are described in
 `runs/`.
 
-| Target | Specification | A0, measured (R20) | B0, measured (R20) |
-|---|---|---|---|
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps | segment +1.2 ps, tracker +13.0 ps, top +55.3 ps |
-| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps | segment +8.5 ps, tracker +6.3 ps, top +3.7 ps |
-| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`) | setup +1.17 ps (segment), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing-b0`) |
-| Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines |
-| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 536 ps; largest port register offset 16.1 ps (top, at FF) | tree frozen |
-| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205: 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | 1,205, the ECO stage added none |
-| SRAM input hold buffers | under 100 a segment | 13 | unchanged |
-| Tone bus input delay | 330 ps | in the constraints, met | as A0 |
-| Matrix bus output delay | 400 ps | in the constraints, met | as A0 |
-| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 3.2% (top) | 23.8%, 22.8%, 3.2%; no SLVT flop |
-| Utilization at the floorplan | segment 46%, tracker 58% | 46.13% of the segment's fixed core, 58.0% (`make check-LEVEL`) | frozen |
-| Channels between partitions | at most 12 um | 6.70 to 7.18 um | frozen |
-| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | as A0, checked by sign-off |
-| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.10 / 0.10% (VDD / VSS); top and segment 1.72 / 1.76% (`make ir-share`) | top 1.27 / 1.33%, segment 0.46 / 0.43%, tracker 0.11 / 0.10%; top and segment 1.72 / 1.76% (`make ir-share-b0`) |
-| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) | all 12 pass (5,419 / 5,415, 1,554 / 1,563 and 884 flops a chain) |
-| Pilot loop | at most 74 cycles | 56 cycles | 56 cycles (B0's RTL, case `b0_workload`, `make pilot-loop-b0`) |
-| Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band | 20 and 21 (B0 benches) |
-| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) | 4,095 (B0 benches) |
-| Power-up outputs | no unknown control output after reset | none (`make reset-check`) | none (`make reset-check-b0`) |
-| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.8 / 98.5% |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
-| Equivalence of the final netlist | proved | every level (sign-off) | every level (sign-off; the partitions against B0's synthesis with A0's choices of operators); the equivalence checker proves each partition equal to B0's RTL in two steps (`make equiv-b0-PARTITION`) |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved |
+A1's figures come from run R21, `make signoff-a1` with `--record` in a
+working checkout whose sources equal commit 98ee49c, in a build folder that
+had laid A1 out earlier the same day, so it is not a clean build and no
+release run (`--release`) ran on it (run record A1 and the first B1 ECOs).
+B1 has no figures yet.
+
+| Target | Specification | A0, measured (R20) | B0, measured (R20) | A1, measured (R21) |
+|---|---|---|---|---|
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps | segment +1.2 ps, tracker +13.0 ps, top +55.3 ps | segment +18.2 ps, tracker +11.4 ps, top +66.0 ps |
+| Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps | segment +8.5 ps, tracker +6.3 ps, top +3.7 ps | segment +7.9 ps, tracker +8.3 ps, top +2.9 ps |
+| Flat timing across the levels | both modes, SS and FF | setup +12.68 ps (tracker), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing`) | setup +1.17 ps (segment), hold +3.65 ps (FF), +17.39 ps (SS); pass (`make flat-timing-b0`) | setup +13.48 ps (tracker), hold +4.16 ps (FF), +11.91 ps (SS); pass |
+| Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | 34,069, 5,783, 172,907 um2 | frozen outlines | A0's outlines: 34,069, 5,783, 172,907 um2 |
+| Clock insertion at SS, port registers | within 44.6 ps of the mean | segment 285 ps, tracker 266 ps, top 536 ps; largest port register offset 16.1 ps (top, at FF) | tree frozen | segment 292 ps, tracker 270 ps, top 528 ps (means); port register offsets not read |
+| Top's hold cells | under a quarter of R12's 5,177 (1,294) | 1,205: 1,175 repair, 22 patch, 8 ECO; R15 had 1,431 | 1,205, the ECO stage added none | not counted |
+| SRAM input hold buffers | under 100 a segment | 13 | unchanged | not counted |
+| Tone bus input delay | 330 ps | in the constraints, met | as A0 | in the constraints, met |
+| Matrix bus output delay | 400 ps | in the constraints, met | as A0 | in the constraints, met |
+| SLVT share | at most 32% | 23.5% (segment), 22.8% (tracker), 3.2% (top) | 23.8%, 22.8%, 3.2%; no SLVT flop | 21.5% (segment), 21.5% (tracker), 5.0% (top) |
+| Utilization at the floorplan | segment 46%, tracker 58% | 46.13% of the segment's fixed core, 58.0% (`make check-LEVEL`) | frozen | 46.21% (segment); tracker 60.91% of A0's core, **missed** (`signoff/pending`) |
+| Channels between partitions | at most 12 um | 6.70 to 7.18 um | frozen | 6.70 to 7.18 um |
+| Routing layers | segment M1-M6, tracker M1-M5, top M1-M7 | as specified, checked by sign-off | as A0, checked by sign-off | as specified, checked by sign-off |
+| Static IR drop, fed where the levels connect | 3% per rail, 1.5% per level | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.10 / 0.10% (VDD / VSS); top and segment 1.72 / 1.76% (`make ir-share`) | top 1.27 / 1.33%, segment 0.46 / 0.43%, tracker 0.11 / 0.10%; top and segment 1.72 / 1.76% (`make ir-share-b0`) | top 1.26 / 1.33%, segment 0.46 / 0.43%, tracker 0.11 / 0.10%; top and segment 1.72 / 1.76% |
+| Scan shift through every chain | 12 chains | all pass (5,415, 1,552 and 884 flops a chain) | all 12 pass (5,419 / 5,415, 1,554 / 1,563 and 884 flops a chain) | all 12 pass (5,417, 1,812 and 884 flops a chain) |
+| Pilot loop | at most 74 cycles | 56 cycles | 56 cycles (B0's RTL, case `b0_workload`, `make pilot-loop-b0`) | 56 cycles |
+| Last LTF tone to first row | at most 24 cycles | 20 cycles, 21 over the whole band | 20 and 21 (B0 benches) | 20 cycles, 21 over the whole band |
+| Symbol output time | 4,096 cycles accepted at one lane | 4,095 cycles (LANES = 1) | 4,095 (B0 benches) | 4,095 cycles |
+| Power-up outputs | no unknown control output after reset | none (`make reset-check`) | none (`make reset-check-b0`) | none |
+| Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.8 / 98.5% | segment 98.3 / 97.7%, tracker 99.3 / 99.2%, top 98.9 / 98.3% |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
+| Equivalence of the final netlist | proved | every level (sign-off) | every level (sign-off; the partitions against B0's synthesis with A0's choices of operators); the equivalence checker proves each partition equal to B0's RTL in two steps (`make equiv-b0-PARTITION`) | every level (sign-off) |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved | A1 is laid out anew; B1 not laid out |
 
 ### Cells: estimates against measured
 
@@ -67,6 +80,9 @@ typical and fast (FF) corners in both modes. The runs are described in
 | wismar_ce, own cells | 10,000 | 4,054 | 7,173 (with 1,205 hold cells) |
 | Whole design | 129,000 | 291,567 | 340,146 |
 
+A1 synthesizes to 66,883 cells a segment, 22,229 for the tracker and 4,058
+for the top (R21), and places 76,240, 26,258 and 7,104.
+
 The design is about 290,000 synthesized cells where the requirements
 estimated 129,000. The segment's estimate left out the about 40 multipliers
 that its numerics need (about 35,000 cells a segment), and LANES = 1, the
@@ -76,11 +92,31 @@ cut to reach a size.
 
 ## Status
 
-The figures above are from R20, one `make signoff` from a fresh clone of
-commit f7384a1. The commits after it change only the README and the
-records.
+The figures of A0 and B0 are from R20, one `make signoff` from a fresh clone
+of commit f7384a1, and those of A1 from R21 (commit 98ee49c's sources). The
+commits after 98ee49c change documents, records and a comment in A1's tracker
+patch.
 
 Closed:
+
+* Four faults at the ports of A0 and B0 are mended in A1 and B1: early
+  pilots of the next symbol formed their residual with the previous
+  prediction, each config reply held lane 0 for three cycles, and a cut while
+  a lane was stopped left a mixed row and lost the old packet's status beat.
+  Each has a case that fails on A0 or B0 and passes on A1 or B1
+  (`early_pilots`, `early_pilots_dense`, `early_pilots_flush`,
+  `reply_polling`, `cut_stopped_row`, `cut_stopped_status`, and their `b0_`
+  counterparts), and the interface specification lists the four as A0's and
+  B0's differences (section Revisions).
+* A1's three levels give `SIGNOFF PASS` in R21, and its project scripts pass
+  but for the tracker's utilization (below): flat timing (+13.48 ps setup,
+  +4.16 ps hold), IR share (1.72 / 1.76%), scan shift of every chain, the
+  pilot loop (56 cycles) and the reset check.
+* The interface specification gives the figures at the pins that a verifier
+  needs: the first row after the last pilot tone (67 cycles), the status
+  beat, the held pass, the edges of every register target, the reply register
+  and buffer, and the outcome where requests meet; the plan's numerics give
+  the CORDIC bound that holds (3.8 LSB) and the loop's acquisition range.
 
 * Release 1.0: A0 and B0 are signed off from one clean build. R20 rebuilt
   every level of both revisions to GDS, gave `SIGNOFF PASS` on all six
@@ -111,7 +147,27 @@ Closed:
   and the integration notes' register and scan-chain differences between A0
   and B0.
 
-Open (none of them is a sign-off item; `signoff/pending` is empty):
+Open for A1 and B1 (`signoff/pending`):
+
+* B1 is not laid out. B0's segment ECO on A1's new segment layout takes 509
+  cells against the limit of 400 (B1-2; 433 cells and -57.1 ps on the first
+  A1 layout, B1-1), because its mask split follows the segment's own
+  synthesis and repair. A1's segment as an ECO on A0's, which would keep
+  B0's ECO on its own layout, missed setup by 143 ps in a trial (T5). B1's
+  tracker ECO is built (135 cells) and not signed off; B1's top, sign-off and
+  scripts have not run.
+* A1's tracker keeps A0's outline and fills 60.91% of its core against the
+  58% target, since the waiting line adds 157 um2 of cells; a new outline at
+  58% would miss the tracker's die-area goal of 5,790 um2 instead.
+* A1 has no clean build, no release run, no tag and no hand-off, and the
+  integration notes still give the figures of runs before release 1.0.
+* No register tells A1 from A0 or B1 from B0 (`IDENTIFICATION` reads
+  0x5743_0001 in all four).
+* A pilot at tone 0, which the placement rule excludes, takes the old slope in
+  A1 when its symbol starts 16 cycles after the last pilot tone before
+  (plan, Waiting line).
+
+Open for release 1.0 (none of them is a sign-off item):
 
 * The B0 segment's setup margin at sign-off is 1.2 ps, and the layout's own
   report reads -7.8 ps on the router's extraction. The ECO patch takes its
@@ -152,6 +208,7 @@ names with their versions and steps. Results go to `build/`.
 | `make synth` | synthesis of every level |
 | `make gds-LEVEL` | placement, clock tree, routing, the level's ECO if it has one (`flow/eco/`) and GDS of one level |
 | `make views-PARTITION` | the abstract and the slow, typical and fast Liberty views of a routed partition |
+| `make signoff-a1b1` | A1 and B1 in their tree `build/a1` (`make a1-sources`): every level of A1 to GDS, B1's ECOs on A1's layouts, the sign-off command on the six configurations `signoff/LEVEL-a1.toml` and `signoff/LEVEL-b1.toml` into `build/signoff/a1`, the project's checks and the release runs (`signoff-a1`, `signoff-b1`, `release-LEVEL-a1`); `make frozen-lists-b1` writes B1's frozen tables |
 | `make signoff` | both revisions: every level of A0 to GDS, the sign-off command on each (partitions side by side, then the top) and the project's checks, then B0's ECOs, sign-off and checks (`signoff-a0`, `signoff-b0`), with each level's release run (`make release-NAME`, into `build/signoff/release/NAME`) started once its sign-off run has recorded its figures; needs `/usr/bin/time` |
 | `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
 | `make handoff [REVISION=A0 or B0]` | a revision's hand-off views into `build/handoff/REVISION` |
