@@ -282,20 +282,29 @@ Power
   edge and every 50 um from there, and each VSS strap 25 um above a VDD
   strap. The static drop inside the macro is held to 1.5% of the supply at
   each level (top and partition), so the two add to at most 3%.
-* Each of the 16 SRAMs counts 3.5 mW.
+* The IR analysis counts each of the 16 SRAMs at about 6.66 mW: the power of
+  the SRAM model's Liberty at the workload's activity (about 3.16 mW) plus
+  the 3.5 mW a bank of the specification.
 
 The specification's limit of 3% per rail is taken up entirely by the two
 levels of the macro, so none of it is left for the chip's own grid.
 The drop from the chip's supply down to the M8 crossings must be budgeted by
 the chip top on top of the macro's.
-On runs R9 and R12 the worst drop inside the macro was 0.92% (the top with a
-segment), so the macro uses less than its share.
+In the release build R20 the worst drop inside the macro was 1.72% on VDD and
+1.76% on VSS (the top with a segment), for A0 and for B0 alike, and A1's run
+R21 gives the same figures, so the macro uses less than its share.
 
 Revisions
 ---------
 
-A0 ships without the late changes, and the interface specification describes
-its registers.
+A0 ships without the late changes.
+A1 and B1 are A0 and B0 with the mends of four faults at the ports, which the
+interface specification describes under Revisions. They have A0's and B0's
+outlines, pins, port budgets and register maps, and a chip top may use the
+same integration for them. A1's tracker holds 3,623 scan flops in two chains
+of 1,811 and 1,812 flops, where A0's holds 3,104. No register tells A1 from A0
+or B1 from B0. The hand-off of A1 and B1 is not built yet, and the figures of
+these notes are those of A0 and B0.
 B0 has A0's pins, port budgets, scan chains and register map, and differs in
 three register fields, which the interface specification's section B0
 stepping gives in full:
