@@ -114,6 +114,16 @@ and repair: the same patch came to 339, 339 and 454 cells of split on A0's
 layout and on A1's two layouts. A new run of A1's segment therefore does not
 keep the layout on which B0's ECO was closed.
 
+On R21's segment the split found no mask gate of the expected shape for
+``tap_word[1]`` and ``tap_word[5]`` and copied the new netlist's gates for
+them, which is where the 115 extra cells come from. The same patch worked out
+against the synthesized netlists alone, in place of the routed ones, takes
+246 cells on A0, 270 on A1 and 269 on A1 synthesized with the operators of
+A0's synthesis. On the routed netlists it takes 365 on A0 and 504 on R21, so
+the difference comes from what the layout's repair does to the mask gates,
+not from the synthesis, and building A1's segment from the aligned synthesis
+would not by itself bring the patch under the limit.
+
 T5: A1's segment as an ECO on A0's
 ----------------------------------
 

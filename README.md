@@ -201,7 +201,11 @@ The test command, which CI runs, is:
 It needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD and
 KLayout, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, and the
 team's synthesis, layout, simulation and equivalence tools, which `tools/`
-names with their versions and steps. Results go to `build/`.
+names with their versions and steps. Results go to `build/`. It checks A0
+and B0 first, then A1 and B1 (`make ci-a1`): their function checks, A1's
+segment through placement with equivalence, and the early checks. In a clean
+clone of commit 4b0fa83 with an empty environment it passed in 22 min 23 s,
+over the 20 minutes that CI aims at.
 
 | Command | Does |
 |---|---|
