@@ -568,8 +568,11 @@ foreach name $::eco_new_cells {
     }
   }
 }
+# A rewired cell that the sweep removed has no pin left to hold.
 foreach entry $rewires {
-  lappend hold_pins "[lindex $entry 0]/[lindex $entry 1]"
+  if { [$block findInst [lindex $entry 0]] != "NULL" } {
+    lappend hold_pins "[lindex $entry 0]/[lindex $entry 1]"
+  }
 }
 # The top allows the hold cells HB*xp67; a partition bars every fractional-drive cell, and its
 # edit names the cell that its own flow repairs hold with (::eco_hold_cell).
