@@ -7,6 +7,12 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/b0.mk
 
+# With ECO_FROM naming the root of another build of the project, the levels of ECO_FROM_LEVELS
+# are laid out as ECOs on that build's routed layouts (section LAYOUT ON ANOTHER BUILD'S LEVELS).
+# A1's tree names the project's own root, and the project's own build leaves it empty.
+ECO_FROM ?=
+ECO_FROM_LEVELS := $(if $(ECO_FROM),ce_segment)
+
 LEVELS := ce_segment ce_tracker wismar_ce
 PARTITIONS := ce_segment ce_tracker
 BLACK_BOXES_wismar_ce := $(PARTITIONS)
@@ -470,7 +476,8 @@ $(addprefix signoff-,$(LEVELS)): signoff-%:
 signoff-levels: $(addprefix signoff-,$(LEVELS))
 
 signoff-scripts: reset-check pilot-loop $(addprefix layout-checks-,$(LEVELS)) \
-	$(addprefix scan-shift-,$(LEVELS)) clock-report-wismar_ce flat-timing ir-share
+	$(addprefix scan-shift-,$(LEVELS)) clock-report-wismar_ce flat-timing ir-share \
+	$(addprefix equiv-eco-,$(ECO_FROM_LEVELS))
 
 # B0 SOURCES
 # B0's RTL and testbench are copies of rtl/ and tb/ with the patches of eco/b0 applied, the RTL
@@ -586,7 +593,7 @@ $(B0_LAYOUTS): build/pnr/%/b0/final.def: build/pnr/%/routed.def build/pnr/%/b0/e
 	cp $(PNR_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_1_base.odb
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_1_base.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(B0_RESULTS)/6_1_base.spef
-	ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(B0_CELL_LIMIT) $(layout_flow) \
+	$(B0_ECO_SETTINGS) ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(B0_CELL_LIMIT) $(layout_flow) \
 		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
 		FLOW_VARIANT=$(B0_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(B0_RESULTS)/6_1_fill.odb
@@ -811,6 +818,67 @@ signoff-b0:
 	$(release_wait); \
 	exit $$status
 
+# LAYOUT ON ANOTHER BUILD'S LEVELS
+# Each level of ECO_FROM_LEVELS takes the other build's routed layout with a patch from that
+# build's synthesized netlist to this one's. In A1's tree this lays A1's segment out as A0's
+# routed segment with the mend of its output pass, so that B1's segment, B0's edge-smoothing
+# patch on it, meets the same cells that B0's patch was closed on. The patch's mask split serves
+# B0's words only and is off. Each value is read from the net nearest its registers, and the
+# repair may buffer (flow/eco/ce_segment.tcl). Sign-off compares the layout with A1's synthesis
+# with its operators built as the other build's A0 synthesis built them, and so is B1's.
+ECO_FROM_LIMIT := 400
+ECO_FROM_ROUTED := $(addprefix build/pnr/,$(addsuffix /routed.def,$(ECO_FROM_LEVELS)))
+ECO_FROM_CHOICES := $(addprefix $(B0_ALIGNED_DIR)/,$(addsuffix /a0/choices.txt,$(ECO_FROM_LEVELS)))
+ECO_ALIGNED_DIR := build/synth_eco_aligned
+
+# In A1's tree, B0's rules build B1, whose segment ECO takes the threshold swaps of its own setting
+# (flow/eco/ce_segment.tcl).
+B0_ECO_SETTINGS = $(if $(ECO_FROM),ECO_SWAP_MARGIN=60)
+
+$(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/build/pnr/%/routed.def \
+		scripts/eco_patch.py flow/eco/eco.tcl flow/eco/apply_patch.tcl flow/eco/%.tcl
+	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/base)
+	rm -f build/pnr/$*/final.gds
+	mkdir -p $(PNR_RESULTS)
+	cp $(ECO_FROM)/$(PNR_RESULTS)/* $(PNR_RESULTS)/
+	mv $(PNR_RESULTS)/6_1_fill.odb $(PNR_RESULTS)/6_1_base.odb
+	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_base.sdc
+	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_1_base.spef
+	$(PYTHON) scripts/eco_patch.py $(ECO_FROM)/build/synth/$*/synth.v build/synth/$*/synth.v \
+		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(ECO_FROM_LIMIT) --no-split --earliest \
+		-o build/pnr/$*/eco.patch.tmp | tee build/pnr/$*/eco.log
+	mv build/pnr/$*/eco.patch.tmp build/pnr/$*/eco.patch
+	ECO_REPAIR_BUFFERS=1 ECO_PATCH=$(CURDIR)/build/pnr/$*/eco.patch ECO_CELL_LIMIT=$(ECO_FROM_LIMIT) $(layout_flow) \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
+		FLOW_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(PNR_RESULTS)/6_1_fill.odb
+	cp $(PNR_RESULTS)/6_1_base.sdc $(PNR_RESULTS)/6_1_fill.sdc
+	cp $(PNR_RESULTS)/6_1_base.sdc $(PNR_RESULTS)/6_final.sdc
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=base do-6_report
+	cp $(PNR_RESULTS)/6_final.def $@
+
+$(ECO_FROM_CHOICES): $(B0_ALIGNED_DIR)/%/a0/choices.txt: $(ECO_FROM)/$(B0_ALIGNED_DIR)/%/a0/choices.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: $(addprefix synth-eco-aligned-,$(ECO_FROM_LEVELS)) $(addprefix equiv-eco-,$(ECO_FROM_LEVELS))
+$(addprefix synth-eco-aligned-,$(ECO_FROM_LEVELS)): synth-eco-aligned-%: $(ECO_ALIGNED_DIR)/%/synth.v
+
+$(ECO_ALIGNED_DIR)/%/synth.v: build/synth/%/inputs.sha $(B0_ALIGNED_DIR)/%/a0/choices.txt
+	mkdir -p $(@D)
+	$(call synthesize_like,$*,constraints/$*.func.sdc,build/synth/$*/files.f,$(@D),$(B0_ALIGNED_DIR)/$*/a0/choices.txt) 2>&1 \
+		| tee $(@D)/synth.log
+	@$(call synthesis_finished,$(@D)/synth.log)
+
+# As for B0, the ECO's final netlist is proved equal to the RTL in two steps: the aligned
+# synthesis against the RTL, and the final netlist against the aligned synthesis.
+$(addprefix equiv-eco-,$(ECO_FROM_LEVELS)): equiv-eco-%: build/pnr/%/final.v $(ECO_ALIGNED_DIR)/%/synth.v
+	$(call equivalence,$*,build/synth/$*/files.f,$(ECO_ALIGNED_DIR)/$*/synth.v,$(ECO_ALIGNED_DIR)/$*/stages,$(EQUIV_DIR)/$*/eco_synth)
+	mkdir -p $(EQUIV_DIR)/$*
+	echo $(ECO_ALIGNED_DIR)/$*/synth.v > $(EQUIV_DIR)/$*/eco_aligned.f
+	$(call equivalence,$*,$(EQUIV_DIR)/$*/eco_aligned.f,$<,-,$(EQUIV_DIR)/$*/eco,scan)
+
 # A1 AND B1
 # A1 is A0 with the mends of eco/a1, laid out anew, and B1 is B0's ECOs on A1's layouts. Both are
 # built in a tree of their own, build/a1, that holds the project's sources with A1's RTL and
@@ -825,7 +893,10 @@ A1_STAGE := build/a1_stage
 A1_PATCHES = $(sort $(wildcard eco/a1/rtl/*.patch)) $(sort $(wildcard eco/a1/tb/*.patch)) \
 	$(sort $(wildcard eco/a1/flow/*.patch))
 A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl tb eco model doc
-A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS)
+A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) ECO_FROM=$(CURDIR)
+
+# What A1's segment is laid out on: A0's routed segment and the file of choices of A0's synthesis.
+A1_ECO_BASES := gds-ce_segment $(B0_ALIGNED_DIR)/ce_segment/a0/choices.txt
 
 .PHONY: a1-tree a1-sources
 a1-tree:
@@ -898,7 +969,8 @@ $(addprefix signoff-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))): sig
 signoff-a1: a1-sources
 	command -v /usr/bin/time >/dev/null || { echo "signoff-a1: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(A1_SIGNOFF_DIR)
-	$(A1_MAKE) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
+	$(MAKE) $(A1_ECO_BASES)
+	$(A1_MAKE) synth-eco-aligned-ce_segment gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
 	status=0; \
 	$(MAKE) signoff-ce_segment-a1 > $(A1_SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-a1 > $(A1_SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
@@ -921,6 +993,7 @@ signoff-a1: a1-sources
 signoff-b1: a1-sources
 	command -v /usr/bin/time >/dev/null || { echo "signoff-b1: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(A1_SIGNOFF_DIR)
+	$(MAKE) $(A1_ECO_BASES)
 	$(A1_MAKE) eco-b0-ce_segment eco-b0-ce_tracker synth-b0-aligned-ce_segment synth-b0-aligned-ce_tracker \
 		$(B0_VIEWS)
 	$(MAKE) frozen-lists-b1-check
@@ -947,6 +1020,15 @@ signoff-b1: a1-sources
 	$(A1_MAKE) -k signoff-b0-scripts $(A1_SCRIPT_ARGS) || status=1; \
 	$(release_wait); \
 	exit $$status
+
+# A1 AND B1 HAND-OFF
+# The tree's hand-offs of its A0 and B0 are A1's and B1's, copied to build/handoff/A1 and B1.
+.PHONY: handoff-a1 handoff-b1
+handoff-a1 handoff-b1: handoff-%: a1-tree
+	$(A1_MAKE) handoff REVISION=$(if $(filter a1,$*),A0,B0)
+	rm -rf build/handoff/$(subst a,A,$(subst b,B,$*))
+	mkdir -p build/handoff
+	cp -r $(A1_TREE)/build/handoff/$(if $(filter a1,$*),A0,B0) build/handoff/$(subst a,A,$(subst b,B,$*))
 
 # B1's [frozen] tables name the tree's A1 layouts as their start.
 FROZEN_B1_DIR := $(A1_SIGNOFF_DIR)/frozen

@@ -291,7 +291,11 @@ def values(design):
 
 # LAYOUT INDEX
 # For each balanced value, the net of the routed layout that carries it, named by its driver's pin.
-def layout_index(layout):
+# With earliest set, of the nets that carry one value the one fewest gates from its registers and
+# ports is taken, since the first net found can lie at the far end of a register's buffer and
+# inverter tree (three gates and 170 ps after the register in A1's output pass).
+def layout_index(layout, earliest=False):
+    levels = logic_levels(layout) if earliest else {}
     index = {}
     for net, (cell, pin) in layout.driver.items():
         master = layout.cells[cell][0]
@@ -300,11 +304,40 @@ def layout_index(layout):
             continue
         value = (value, layout.support(net))
         buffered = function(master) in BUFFERS
-        if value not in index or index[value][0] and not buffered:
-            index[value] = (buffered, ["pin", layout.odb_names[cell], pin])
+        rank = (levels.get(net, 0), buffered)
+        if value not in index or (rank < index[value][0] if earliest else index[value][0][1] and not buffered):
+            index[value] = (rank, ["pin", layout.odb_names[cell], pin])
     for port in layout.inputs:
         index.setdefault((layout.value(port), layout.support(port)), (False, ["port", port]))
     return {value: reference for value, (_, reference) in index.items()}
+
+
+def logic_levels(design):
+    # Gates between each net and the registers and ports, along its longest input path.
+    levels = {}
+    for start in design.driver:
+        stack = [start]
+        opened = set()
+        while stack:
+            net = stack[-1]
+            if net in levels:
+                stack.pop()
+                continue
+            cell = design.driver.get(net, (None,))[0]
+            if cell is None or is_anchor(design.cells[cell][0]):
+                levels[net] = 0
+                stack.pop()
+                continue
+            inputs = [other for other in design.logic_inputs(cell).values() if other not in levels]
+            if inputs and net not in opened:
+                opened.add(net)
+                stack.extend(inputs)
+                continue
+            if inputs:
+                raise ChainError(f"{design.path}: a combinational loop runs through {net}")
+            levels[net] = 1 + max((levels[other] for other in design.logic_inputs(cell).values()), default=0)
+            stack.pop()
+    return levels
 
 
 class Patch:
@@ -1426,6 +1459,10 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns a net")
     parser.add_argument("--limit", type=int, help="most cells that the patch may add")
+    parser.add_argument("--no-split", action="store_true",
+                        help="take changed mask words as plain cones, without the mask split")
+    parser.add_argument("--earliest", action="store_true",
+                        help="read each value from the net with the fewest gates before it")
     parser.add_argument("--control", nargs="+", default=[],
                         help="registers whose combinations all patterns cover, found by a first pass")
     args = parser.parse_args()
@@ -1482,6 +1519,11 @@ def main():
     layout_nets = layout.endpoints()
     sources = {}
     split = MaskSplit(new, layout, ends, [new_nets[end] for end in changed])
+    # The split serves B0's mask words. A change of other registers can look like one to it, and
+    # its every-combination patterns then outgrow memory (34 control registers in A1's segment).
+    if args.no_split:
+        split.split = {}
+        split.rewires = {}
     # A split is worked out again on patterns that cover every combination of its control
     # registers and the new ones. On random patterns alone it gave a pre-adder carry of the
     # segment the right side's mask where it was wrong for a right tap with its low 13 bits
@@ -1521,7 +1563,7 @@ def main():
         return 1
 
     # CONES
-    patch = Patch(new, layout, layout_index(layout), args.prefix)
+    patch = Patch(new, layout, layout_index(layout, args.earliest), args.prefix)
     rewired = []
     for (cell, pin), net in sorted(sources.items()):
         rewired.append((layout.odb_names[cell], pin, patch.reference(net)))
