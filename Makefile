@@ -1057,8 +1057,9 @@ feed-points-a1: a1-tree
 
 # A1 AND B1 IN CONTINUOUS INTEGRATION
 # After A0's checks: A1's and B1's sources, the function checks of their six configurations, the
-# reset check and the pilot loop on both, and A1's synthesis, its segment's flow through placement
-# with its checks and equivalence, and the early constraint check of every A1 level.
+# reset check and the pilot loop on both, and A1's synthesis with the early constraint check of
+# every A1 level on its netlist. A1's segment is A0's placed and routed segment with an ECO, whose
+# placement A0's checks cover.
 CI_A1_DIR := $(CI_DIR)/a1
 CI_A1_CONFIGS := $(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))
 
@@ -1087,10 +1088,8 @@ ci-function-a1:
 CI_A1_JOBS ?= 2
 
 ci-flow-a1:
-	$(A1_MAKE) synth place-ce_segment check-ce_segment equiv-placed-ce_segment
-	for level in ce_tracker wismar_ce; do \
+	$(A1_MAKE) synth
+	for level in $(LEVELS); do \
 		signoff run signoff/$$level-a1.toml --early $(A1_TREE)/build/synth/$$level/synth.v -j $(SIGNOFF_JOBS) \
 			--out $(CI_A1_DIR)/early_$$level || exit 1; \
 	done
-	signoff run signoff/ce_segment-a1.toml --early $(A1_TREE)/build/pnr/ce_segment/placed.def -j $(SIGNOFF_JOBS) \
-		--out $(CI_A1_DIR)/early_ce_segment
