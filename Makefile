@@ -858,6 +858,14 @@ $(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/bu
 		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=base do-6_report
 	cp $(PNR_RESULTS)/6_final.def $@
 
+# Such a level keeps the other build's placement, from which the tracker's floorplan takes its
+# height. Placed anew, it would empty the level's results, the ECO's with them.
+ECO_FROM_PLACED := $(addprefix build/pnr/,$(addsuffix /placed.def,$(ECO_FROM_LEVELS)))
+
+$(ECO_FROM_PLACED): build/pnr/%/placed.def: $(ECO_FROM)/build/pnr/%/placed.def
+	mkdir -p $(@D)
+	cp $< $@
+
 $(ECO_FROM_CHOICES): $(B0_ALIGNED_DIR)/%/a0/choices.txt: $(ECO_FROM)/$(B0_ALIGNED_DIR)/%/a0/choices.txt
 	mkdir -p $(@D)
 	cp $< $@
