@@ -846,6 +846,7 @@ $(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/bu
 	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_1_base.spef
 	$(PYTHON) scripts/eco_patch.py $(ECO_FROM)/build/synth/$*/synth.v build/synth/$*/synth.v \
 		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(ECO_FROM_LIMIT) --no-split --earliest \
+		--sparse --patterns 65536 \
 		-o build/pnr/$*/eco.patch.tmp | tee build/pnr/$*/eco.log
 	mv build/pnr/$*/eco.patch.tmp build/pnr/$*/eco.patch
 	ECO_REPAIR_BUFFERS=1 ECO_PATCH=$(CURDIR)/build/pnr/$*/eco.patch ECO_CELL_LIMIT=$(ECO_FROM_LIMIT) $(layout_flow) \
@@ -901,10 +902,16 @@ A1_STAGE := build/a1_stage
 A1_PATCHES = $(sort $(wildcard eco/a1/rtl/*.patch)) $(sort $(wildcard eco/a1/tb/*.patch)) \
 	$(sort $(wildcard eco/a1/flow/*.patch))
 A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl tb eco model doc
-A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) ECO_FROM=$(CURDIR)
+# A1's segment is laid out anew. With A1_SEGMENT_ECO=1 it is an ECO on A0's routed segment
+# instead (section LAYOUT ON ANOTHER BUILD'S LEVELS), which sign-off's equivalence check fails
+# (run record A1 and the first B1 ECOs, R22).
+A1_SEGMENT_ECO ?=
+A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR))
 
-# What A1's segment is laid out on: A0's routed segment and the file of choices of A0's synthesis.
-A1_ECO_BASES := gds-ce_segment $(B0_ALIGNED_DIR)/ce_segment/a0/choices.txt
+# What A1's segment is laid out on in that case: A0's routed segment and the file of choices of
+# A0's synthesis.
+A1_ECO_BASES := $(if $(A1_SEGMENT_ECO),gds-ce_segment $(B0_ALIGNED_DIR)/ce_segment/a0/choices.txt)
+A1_ECO_SYNTH := $(if $(A1_SEGMENT_ECO),synth-eco-aligned-ce_segment)
 
 .PHONY: a1-tree a1-sources
 a1-tree:
@@ -977,8 +984,8 @@ $(addprefix signoff-,$(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))): sig
 signoff-a1: a1-sources
 	command -v /usr/bin/time >/dev/null || { echo "signoff-a1: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(A1_SIGNOFF_DIR)
-	$(MAKE) $(A1_ECO_BASES)
-	$(A1_MAKE) synth-eco-aligned-ce_segment gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
+	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES))
+	$(A1_MAKE) $(A1_ECO_SYNTH) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
 	status=0; \
 	$(MAKE) signoff-ce_segment-a1 > $(A1_SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-a1 > $(A1_SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
@@ -1001,7 +1008,7 @@ signoff-a1: a1-sources
 signoff-b1: a1-sources
 	command -v /usr/bin/time >/dev/null || { echo "signoff-b1: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(A1_SIGNOFF_DIR)
-	$(MAKE) $(A1_ECO_BASES)
+	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES))
 	$(A1_MAKE) eco-b0-ce_segment eco-b0-ce_tracker synth-b0-aligned-ce_segment synth-b0-aligned-ce_tracker \
 		$(B0_VIEWS)
 	$(MAKE) frozen-lists-b1-check
@@ -1066,8 +1073,8 @@ feed-points-a1: a1-tree
 # A1 AND B1 IN CONTINUOUS INTEGRATION
 # After A0's checks: A1's and B1's sources, the function checks of their six configurations, the
 # reset check and the pilot loop on both, and A1's synthesis with the early constraint check of
-# every A1 level on its netlist. A1's segment is A0's placed and routed segment with an ECO, whose
-# placement A0's checks cover.
+# every A1 level on its netlist. The flow through placement runs on A0's segment only, so that CI
+# stays near its 20 minutes.
 CI_A1_DIR := $(CI_DIR)/a1
 CI_A1_CONFIGS := $(addsuffix -a1,$(LEVELS)) $(addsuffix -b1,$(LEVELS))
 

@@ -1461,6 +1461,8 @@ def main():
     parser.add_argument("--limit", type=int, help="most cells that the patch may add")
     parser.add_argument("--no-split", action="store_true",
                         help="take changed mask words as plain cones, without the mask split")
+    parser.add_argument("--sparse", action="store_true",
+                        help="give the upper half of the patterns sparse register outputs, as with --control")
     parser.add_argument("--earliest", action="store_true",
                         help="read each value from the net with the fewest gates before it")
     parser.add_argument("--control", nargs="+", default=[],
@@ -1472,7 +1474,7 @@ def main():
         count = args.patterns
         if args.control:
             count = max(count, 64 << len(args.control))
-        patterns = Patterns(count, args.liberty, args.control)
+        patterns = Patterns(count, args.liberty, args.control, True if args.sparse else None)
         old = Design(args.old, patterns)
         new = Design(args.new, patterns)
         layout = Design(args.layout, patterns)

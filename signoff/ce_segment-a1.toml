@@ -1,11 +1,8 @@
 include = ["signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml"]
 design = "designs/ce_segment-a1.json"
 
-# A1's segment is an ECO on A0's routed segment, so the synthesis that the final netlist is
-# compared with is A1's, with its operators built as A0's synthesis built them (make
-# synth-eco-aligned-ce_segment in A1's tree).
 [files]
-synth = "build/a1/build/synth_eco_aligned/ce_segment/synth.v"
+synth = "build/a1/build/synth/ce_segment/synth.v"
 def = "build/a1/build/pnr/ce_segment/final.def"
 gds = "build/a1/build/pnr/ce_segment/final.gds"
 

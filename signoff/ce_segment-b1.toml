@@ -1,11 +1,11 @@
-include = [
-  "signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml", "signoff/ce_segment-b1.frozen.toml",
-]
+# B1's [frozen] table, signoff/ce_segment-b1.frozen.toml, is generated from B1's segment ECO (make
+# frozen-lists-b1) and joins the includes once that ECO is built within its limit.
+include = ["signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml"]
 design = "designs/ce_segment-b1.json"
 
-# The synthesis that the final netlist is compared with is B1's, with its operators built as A0's
-# synthesis built them (make synth-b0-aligned-ce_segment in A1's tree), since A1's segment and the
-# ECO on it keep A0's cells for all that they leave unchanged.
+# The synthesis that the final netlist is compared with is B1's, with its operators built as A1's
+# synthesis built them (make synth-b0-aligned-ce_segment in A1's tree), since the ECO keeps A1's
+# cells for all that B1 leaves unchanged.
 [files]
 synth = "build/a1/build/synth_b0_aligned/ce_segment/synth.v"
 def = "build/a1/build/pnr/ce_segment/b0/final.def"
