@@ -904,7 +904,7 @@ A1_PATCHES = $(sort $(wildcard eco/a1/rtl/*.patch)) $(sort $(wildcard eco/a1/tb/
 A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl tb eco model doc
 # A1's segment is laid out anew. With A1_SEGMENT_ECO=1 it is an ECO on A0's routed segment
 # instead (section LAYOUT ON ANOTHER BUILD'S LEVELS), which sign-off's equivalence check fails
-# (run record A1 and the first B1 ECOs, R22).
+# (run record A1 and the first B1 ECOs, R23).
 A1_SEGMENT_ECO ?=
 A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR))
 

@@ -1553,14 +1553,7 @@ rtl/ with ``patch -p1 --fuzz=0``.
 B1's RTL is A1's with B0's patches on top, which apply unchanged.
 ``make a1-sources`` builds both in build/a1, A1's sources in build/a1/rtl/ and
 build/a1/tb/ and B1's in build/a1/build/b0/.
-A1's tracker and top are synthesized and laid out anew.
-A1's segment is A0's routed segment with an ECO for the output pass mend,
-and B1 is B0's ECOs on A1's layouts.
-B0's segment ECO reuses the routed segment's own mask gates and came to 393
-cells against the limit of 400, so it closes only on a segment whose mask
-gates are A0's.
-On a segment laid out anew from A1's synthesis the layout's repair had
-rebuilt two words' mask gates, and the same patch took 509 cells.
+A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
 
 .. list-table::
    :header-rows: 1

@@ -589,6 +589,72 @@ inputs.
      - not run
      - 122 cells and 4 flops in the patch
      - A1 and the first B1 ECOs
+   * - T6
+     - bed9ded's sources, trial settings
+     - ce_segment (A1, B1)
+     - A1's segment ECO on A0's routed segment in four settings of the patch and the repair (T6-1 to T6-4), routed; B1's ECO on T6-4
+     - A1 -29.7, -1.2, -26.6, +12.5; B1 -23.6 (flow)
+     - A1 -41.5 (T6-1); B1 -170.3
+     - A1 +8.0 (T6-1); B1 +8.8
+     - not read
+     - 0
+     - A1 157, 139, 149, 187 cells; B1 385 cells
+     - A1 and the first B1 ECOs
+   * - T7
+     - bed9ded
+     - ce_segment (A1, B1)
+     - A1's segment ECO on A0's with the nets nearest the registers and a buffering repair, B1's ECO on it, routed; sign-off's slack check on both
+     - A1 +13.2, B1 -7.3 and -6.6 (flow); sign-off A1 +21.6, B1 -0.15 and +0.29
+     - B1 -10.8, -10.5
+     - A1 +7.9, B1 +8.9 (flow); sign-off A1 +8.2, B1 +8.5
+     - not read
+     - 0
+     - A1 162 cells, B1 396 cells
+     - A1 and the first B1 ECOs
+   * - T8
+     - bed9ded's sources, trial settings
+     - ce_segment (A1, B1)
+     - A1's segment ECO with the first nets found and a buffering repair, B1's ECO on it, routed
+     - A1 +10.9, B1 -45.0 (flow)
+     - B1 -803.7
+     - A1 +7.9, B1 +8.6
+     - not read
+     - 0
+     - A1 194 cells, B1 385 cells
+     - A1 and the first B1 ECOs
+   * - T9
+     - bed9ded's sources, trial settings
+     - ce_segment (B1)
+     - B1's ECO on T7's A1 segment with gate cloning, a 120 or 150 ps transition limit, a buffering pass, a 100 ps swap margin
+     - -7.3, over the limit, over the limit, -6.6, -6.6 (flow)
+     - not read
+     - not read
+     - not read
+     - 0 where routed
+     - 396 cells; 135 and 89 buffers over the limit
+     - A1 and the first B1 ECOs
+   * - R22
+     - bed9ded, fresh clone
+     - ce_segment, ce_tracker (A1)
+     - ``make signoff-a1b1``, stopped after 12 min: the tracker's floorplan placed A1's segment anew and emptied its ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - A1 and the first B1 ECOs
+   * - R23
+     - 8705702, fresh clone
+     - ce_segment, ce_tracker (A1)
+     - ``make signoff-a1b1``: A1's segment as an ECO on A0's, sign-off FAIL (equiv, rtl: 152 and 151 registers differ), tracker PASS; stopped
+     - segment +13.2 (flow), tracker +11.4 (sign-off)
+     - 0
+     - segment +7.9 (flow), tracker +8.3 (sign-off)
+     - not read
+     - 0
+     - segment 162 ECO cells
+     - A1 and the first B1 ECOs
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

@@ -135,13 +135,168 @@ did not fit in memory, so the trial ran with the split turned off. The patch
 then held 122 cells and 4 flops. After placement setup stood at -528 ps and
 after the stage's repair at -143 ps, at the enable of the phasor generator's
 clock gate from ``u_output_pass.load_status``, and the stage stopped on a pin
-of a cell that the patch had removed. The trial's Makefile rules and the
-option of the patch script were not committed.
+of a cell that the patch had removed.
+
+T6 to T9: A1's segment on A0's, timing
+--------------------------------------
+
+The trials ran the A1 ECO of T5 again in copies of the tree, each stage on
+A0's routed segment of the main build and in about 80 seconds. Two causes
+stood behind T5's miss.
+
+* The hold step of the stage asked for a pin of a rewired cell
+  (``u_output_pass._2012_``) that the sweep had removed. The step now skips
+  such cells.
+* The worst path reached the new cones through three gates of
+  ``load_status``'s buffer and inverter tree and 170 ps after the register::
+
+    u_output_pass.load_status$_SDFFE_PP0P_/QN   429.7
+    rebuffer439/Y (BUFx12f)                     470.1
+    u_output_pass._1589_/Y (INVx1)              524.5
+    rebuffer441/Y (BUFx4)                       580.3
+    rebuffer442/Y (INVx3)                       637.9
+    u_output_pass.eco_2080/Y (AO221x2)          719.2
+    ...
+    u_phasor_gate.u_cell/ENA                   1130.1   slack -94.7
+
+  The patch took, for each value that a new gate reads, the first net of the
+  layout that carries it. With ``--earliest`` it takes the net fewest gates
+  from its registers and ports.
+
+The segment's ECO settings let the repair only size cells, because buffers
+had taken B0's patch over its limit. A1's patch is far below it, and its
+enable cones go through nine new gates, so its repair may buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - A1: nets read
+     - A1: repair
+     - A1: cells added, setup (flow)
+     - B1: cells added, setup (flow)
+     - B1: setup (sign-off slack check)
+   * - T6-1
+     - first found
+     - sizes
+     - 157, -29.7 ps
+     - not run
+     - not run
+   * - T6-2
+     - fewest gates
+     - sizes
+     - 139, -1.2 ps
+     - not run
+     - not run
+   * - T6-3
+     - fewest gates, a register's own output last
+     - sizes
+     - 149, -26.6 ps
+     - not run
+     - not run
+   * - T6-4
+     - as T6-3
+     - buffers
+     - 187, +12.5 ps
+     - 385, -23.6 ps
+     - not run
+   * - T8
+     - first found
+     - buffers
+     - 194, +10.9 ps
+     - 385, -45.0 ps
+     - not run
+   * - T7-1
+     - fewest gates
+     - buffers
+     - 162, +13.2 ps
+     - 396, -7.3 ps
+     - -0.15 ps, one endpoint
+   * - T7-2
+     - as T7-1
+     - buffers
+     - 162, +13.2 ps
+     - 396, -6.6 ps, swaps under 60 ps
+     - +0.29 ps
+
+In T6-2 the worst path was A0's own, from ``u_length_select.length_code[1]``
+into the smoothing window, slowed by the new loads on that register's output.
+A0's segment reads +14.4 ps in the same report. B0's ECO on A0's segment read
+-7.8 ps there and +1.2 ps at sign-off, so B1 on T7 stands where B0 stood.
+
+T7-1 is the build of commit bed9ded, with one change for B1: the
+base's gates on paths through B0's patch under 60 ps of slack take SLVT,
+where B0 takes those under 40 ps. That swapped 127 gates, against 109, and
+the endpoint that missed in T7-1 met. On T7's layouts sign-off's slack check
+read:
+
+* A1's segment: setup +21.6 ps, hold +8.2 ps (A0, R20: +21.7 / +8.2 ps);
+* B1's segment: setup +0.29 ps, hold +8.5 ps, 396 cells added.
+
+Other changes to B1's repair were tried on T7-1's layout and dropped: gate
+cloning (no clone was made, no change), a transition limit of 120 or 150 ps
+in its repair (135 and 89 buffers, over the cell limit), a buffering pass
+after the sizing (no change) and a swap margin of 100 ps (the same 127
+gates as 60). B1's worst path runs from ``length_code[1]`` through
+``u_product_array.eco_split_128``, an OAI21x1 of B0's mask split with nine
+loads and a 155 ps transition, for which the kit has no larger size.
+
+A1's stage and B1's gave the same DEF at 4, 6 and 8 threads.
+
+R22 and R23: the clean builds of the ECO, and its equivalence
+-------------------------------------------------------------
+
+R22 was ``make signoff-a1b1`` from a fresh clone of bed9ded. It stopped after
+12 minutes: the tracker's floorplan takes its height from the segment's
+placed DEF, so the tree placed A1's segment anew for it, which emptied the
+segment's results and the ECO with them. Commit 8705702 gives the tree A0's
+placed segment instead.
+
+R23, from a fresh clone of 8705702, rebuilt A0's segment and A1's ECO on it
+with the same DEFs as T7 (the A0 segment's routed DEF equalled the main
+build's). A1's tracker passed sign-off (setup +11.4 ps, hold +8.3 ps), but
+A1's segment failed two checks::
+
+    FAIL  equiv   152 of 10834 registers' next states differ from the
+                  synthesised netlist: u_output_pass.fetch_tone[0], ...
+    FAIL  rtl     151 of 10924 registers' next states differ from the RTL
+
+The registers are the output pass's own: ``fetch_tone``, ``unpack_tone``,
+``hold_phasor``, the queue's pointers and counts, ``pass_active``,
+``overrun`` and the phasor generator's registers. The run was stopped there.
+
+The project's own register-by-register simulation (``scripts/netlist_compare.py``,
+65,536 patterns, half of them sparse) finds 23 of these endpoints. The patch
+reuses every net of the layout that agrees with a net of the new netlist on
+its random patterns, and it takes as changed only the endpoints whose
+patterns differ between A0's and A1's synthesis, so a function that differs
+only in a state those patterns miss is taken as equal. With 65,536 patterns,
+half of them sparse (``eco_patch.py --sparse``), 91 endpoints changed where
+68 had, the patch held 148 cells and 4 flops, the simulation found no
+difference, and the stage gave +11.9 ps at the flow's report. Sign-off's
+check still found 129 registers that differ. A proof of the cone of
+``u_output_pass.overrun``'s D, written out for each netlist and compared by
+Yosys's ``sat``, gives a state that the patterns never take: all of the
+cone's 35 registers at 1 but ``load_status``, ``reserved[2]``,
+``stop_register``, ``lane_first`` and ``lane_kind`` (so ``unpack_tone`` at 1023
+and ``queue_count`` at 7, which the queue never reaches). Sign-off's check
+compares next states in every state, so the layout is not signed off. The
+equivalence checker's two steps agree: A1's aligned synthesis is proved
+equal to A1's RTL, and the final netlist against it ends undecided with a
+difference at ``overrun``.
+
+On that layout, B1's patch took 388 cells and its stage read -28.0 ps, where
+T7 read -6.6 ps: A1's repair had put a buffer on ``length_code[0]``, which
+starts B1's worst paths, so B1's margin follows the details of A1's patch.
+
+A1's segment is therefore laid out anew again (commit 4a0eaea), as in R21.
+The ECO stays in the Makefile behind ``A1_SEGMENT_ECO=1``, outside the build
+and CI, and runs at commit 4a0eaea. An ECO of this size needs a patch whose
+reused nets and changed endpoints are proved, not simulated.
 
 Not met and not run
 -------------------
 
-* B1's segment has no layout, so B1 has no sign-off, and no hand-off of A1 or
-  B1 was built.
 * A1's tracker fills 60.9% of A0's core against the 58% target.
-* R21 is not a clean build, and no release run (``--release``) ran on A1.
+* R21 is not a clean build, and no release run (``--release``) ran on it.
+  R21's segment, laid out anew, is no longer A1's layout.
