@@ -20,8 +20,11 @@ Clock and reset
   ``CONTROL.receive_enable`` (top register 0x01). The detector writes it only
   between packets.
 
+The figures of these notes are A1's, from the hand-off that ``make handoff-a1``
+built on the clean build R24 (``scripts/handoff_table.py``). B1's hand-off is
+not built, because B1 is not laid out (section Revisions).
 The load of ``clk_bb`` and the macro's insertion delay come from its timing
-views (run R13, functional mode, extracted parasitics, 5% derates).
+views (functional mode, extracted parasitics, 5% derates).
 The earliest and latest arrival are the views' clock tree paths at a 20 ps
 transition on ``clk_bb``.
 The mean arrival is that of the top's own registers, from which the port
@@ -36,20 +39,20 @@ budgets count.
      - Latest arrival (ps)
      - Mean arrival (ps)
    * - SS
-     - 3.29
-     - 457
-     - 550
-     - 520.0
+     - 3.35
+     - 443
+     - 549
+     - 522.4
    * - TT
-     - 3.48
-     - 359
-     - 423
-     - 397.4
+     - 3.53
+     - 344
+     - 424
+     - 398.4
    * - FF
-     - 3.75
-     - 299
-     - 354
-     - 327.9
+     - 3.81
+     - 288
+     - 364
+     - 328.2
 
 The chip top should clock the registers that talk to the macro's ports at the
 mean arrival, so that each port keeps the budget below.
@@ -75,43 +78,43 @@ The positions are pin centres in um from the macro's south-west corner.
    * - 1 to 52
      - ``tone_seg0_*``
      - 52
-     - 9.564
-     - 65.868
+     - 9.516
+     - 65.820
    * - 53 to 115
      - ``matrix_seg0_*``
      - 63
-     - 66.972
-     - 135.420
+     - 66.924
+     - 135.372
    * - 116 to 167
      - ``tone_seg1_*``
      - 52
-     - 147.804
-     - 204.108
+     - 147.324
+     - 203.628
    * - 168 to 230
      - ``matrix_seg1_*``
      - 63
-     - 205.212
-     - 273.660
+     - 204.732
+     - 273.180
    * - 231 to 282
      - ``tone_seg2_*``
      - 52
-     - 314.988
-     - 371.292
+     - 314.508
+     - 370.812
    * - 283 to 345
      - ``matrix_seg2_*``
      - 63
-     - 372.396
-     - 440.844
+     - 371.916
+     - 440.364
    * - 346 to 397
      - ``tone_seg3_*``
      - 52
-     - 453.228
-     - 509.532
+     - 452.748
+     - 509.052
    * - 398 to 460
      - ``matrix_seg3_*``
      - 63
-     - 510.636
-     - 579.084
+     - 510.156
+     - 578.604
 
 Within each lane the pins follow each other at the full pitch, every bus with
 bit 0 to the west:
@@ -176,9 +179,12 @@ Ports and budgets
   Output budget on ``matrix_*``: 400 ps, and the same input budget on
   ``matrix_segS_ready``. Port delays count from the mean clock arrival at the
   registers: the top's own at the top's sign-off, and all of the macro's,
-  partitions included, in flat timing. The macro's own registers trail the
-  mean of all of them by up to 19 ps (SS) and 10 ps (FF), and the layout
-  meets hold and setup with either (run R12).
+  partitions included, in flat timing. In R24 the top's own registers arrive
+  at a mean of 528.2 ps (SS) and 333.9 ps (FF), and the partitions' registers,
+  timed flat, at 538.5 to 543.3 ps in the segments and 511.2 ps in the
+  tracker (SS). The mean of all of them is about 10 ps (SS) and 12 ps (FF)
+  after the top's own, and the layout meets hold and setup with either
+  (``make clock-report-wismar_ce`` and flat timing of R24).
 * Drivers and loads assumed at every port: ``BUFx4_ASAP7_75t_L`` and 10 fF.
 * In shift mode every port has 3.0 ns on each side.
 
@@ -203,29 +209,29 @@ The macro's figures, in ps:
      - ``matrix_segS_ready`` input max / min
      - ``matrix_*`` output max / min
    * - SS
-     - 520.0
-     - 484.4 / 555.9
-     - 885.9 / 484.4
-     - 955.9 / 484.4
-     - -155.9 / -484.4
+     - 522.4
+     - 485.0 / 559.7
+     - 889.7 / 485.0
+     - 959.7 / 485.0
+     - -159.7 / -485.0
    * - TT
-     - 397.4
-     - 370.7 / 424.1
-     - 754.1 / 370.7
-     - 824.1 / 370.7
-     - -24.1 / -370.7
+     - 398.4
+     - 370.3 / 426.6
+     - 756.6 / 370.3
+     - 826.6 / 370.3
+     - -26.6 / -370.3
    * - FF
-     - 327.9
-     - 305.5 / 350.4
-     - 680.4 / 305.5
-     - 750.4 / 305.5
-     - 49.6 / -305.5
+     - 328.2
+     - 306.0 / 350.4
+     - 680.4 / 306.0
+     - 750.4 / 306.0
+     - 49.6 / -306.0
 
 The chip top uses the file of the corner that it times, with that corner's
 Liberty and parasitics and the clock propagated.
 Note that the numbers hold only for this layout, because the arrivals move
 with every clock tree.
-Timed with the mean alone, the input paths would gain about 35 ps at SS and
+Timed with the mean alone, the input paths would gain about 37 ps at SS and
 the output paths lose as much, against the macro's sign-off.
 In shift mode, a timer that reads the kit's sequential libraries as they are
 leaves the registers behind the clock gates unclocked, because the gate's
@@ -242,7 +248,7 @@ Scan
 * ``scan_en`` is held at 0 in functional mode and at 1 in shift. The clock
   gates take it as their test enable.
 
-The chains of the final netlists, traced by ``scripts/scan_chains.py``:
+A1's chains in the final netlists of R24, traced by ``scripts/scan_chains.py``:
 
 .. list-table::
    :header-rows: 1
@@ -253,11 +259,15 @@ The chains of the final netlists, traced by ``scripts/scan_chains.py``:
      - Inverted
    * - 0 to 7
      - ``u_segment0`` to ``u_segment3``, two each
-     - 5,415 each
+     - 5,417 each
      - yes
-   * - 8, 9
+   * - 8
      - ``u_tracker``
-     - 1,552 each
+     - 1,811
+     - yes
+   * - 9
+     - ``u_tracker``
+     - 1,812
      - no
    * - 10, 11
      - the top's own registers
@@ -266,8 +276,8 @@ The chains of the final netlists, traced by ``scripts/scan_chains.py``:
 
 An inverted chain shifts out the complement of the bits shifted in, because
 the kit's scan flop has only an inverted output.
-The chains hold 48,192 flops in all.
-At 100 MHz the longest chain loads in 5,415 cycles (54.2 us), and the next
+The chains hold 48,727 flops in all.
+At 100 MHz the longest chain loads in 5,417 cycles (54.2 us), and the next
 load shifts the previous contents out.
 
 Power
@@ -290,9 +300,9 @@ The specification's limit of 3% per rail is taken up entirely by the two
 levels of the macro, so none of it is left for the chip's own grid.
 The drop from the chip's supply down to the M8 crossings must be budgeted by
 the chip top on top of the macro's.
-In the release build R20 the worst drop inside the macro was 1.72% on VDD and
-1.76% on VSS (the top with a segment), for A0 and for B0 alike, and A1's run
-R21 gives the same figures, so the macro uses less than its share.
+In A1's clean build R24 the worst drop inside the macro was 1.72% on VDD and
+1.76% on VSS (the top with a segment, ``make ir-share``), as in the release
+build R20 of A0 and B0, so the macro uses less than its share.
 
 Revisions
 ---------
@@ -301,10 +311,13 @@ A0 ships without the late changes.
 A1 and B1 are A0 and B0 with the mends of four faults at the ports, which the
 interface specification describes under Revisions. They have A0's and B0's
 outlines, pins, port budgets and register maps, and a chip top may use the
-same integration for them. A1's tracker holds 3,623 scan flops in two chains
-of 1,811 and 1,812 flops, where A0's holds 3,104. No register tells A1 from A0
-or B1 from B0. The hand-off of A1 and B1 is not built yet, and the figures of
-these notes are those of A0 and B0.
+same integration for them. A1's segments hold 10,834 scan flops and its
+tracker 3,623, where A0's hold 10,830 and 3,104, so A1's chains are those of
+the table in section Scan. No register tells A1 from A0 or B1 from B0.
+B1 is not laid out, and has no hand-off.
+The figures of these notes are A1's. A0's and B0's hand-offs are built by
+``make handoff`` and ``make handoff REVISION=B0`` and were not run on their
+release build R20.
 B0 has A0's pins, port budgets, scan chains and register map, and differs in
 three register fields, which the interface specification's section B0
 stepping gives in full:

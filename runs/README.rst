@@ -655,6 +655,17 @@ inputs.
      - 0
      - segment 162 ECO cells
      - A1 and the first B1 ECOs
+   * - R24
+     - 4a0eaea, fresh clone
+     - ce_segment, ce_tracker, wismar_ce (A1)
+     - ``make signoff-a1 RELEASE=1``, the top's release run and ``make handoff-a1``: A1 laid out anew, PASS on every sign-off and release run, scripts pass but the tracker's utilization; timing columns are sign-off's
+     - +18.2, +11.4, +66.0
+     - 0
+     - +7.9, +8.3, +2.9
+     - not read
+     - 0
+     - 34,069, 5,783 and 172,907 um2 die; tracker 60.91% of its core
+     - A1 and the first B1 ECOs
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

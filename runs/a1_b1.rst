@@ -294,9 +294,71 @@ The ECO stays in the Makefile behind ``A1_SEGMENT_ECO=1``, outside the build
 and CI, and runs at commit 4a0eaea. An ECO of this size needs a patch whose
 reused nets and changed endpoints are proved, not simulated.
 
+R24: A1 from one clean build
+----------------------------
+
+R24 is ``make signoff-a1 RELEASE=1``, then ``make release-wismar_ce-a1`` and
+``make handoff-a1``, from a fresh clone of commit 4a0eaea with an empty build
+folder. It rebuilt A1's three levels to GDS from their sources, and took
+1 h 56 min in all (66 min, 47 min for the top's release run, 2.5 min for the
+hand-off). Every figure that its sign-off runs recorded in ``runs/signoff.csv``
+equals R21's, so the clean build repeats R21's layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (R24)
+     - ce_segment-a1
+     - ce_tracker-a1
+     - wismar_ce-a1
+   * - Sign-off run
+     - PASS, 27 checks
+     - PASS, 26 checks
+     - PASS, 28 checks
+   * - Release run (``--release``)
+     - PASS, 28 checks
+     - PASS, 27 checks
+     - PASS, 29 checks
+   * - Setup at SS / hold at FF
+     - +18.2 / +7.9 ps
+     - +11.4 / +8.3 ps
+     - +66.0 / +2.9 ps
+   * - Wall time, largest process tree (sign-off run)
+     - 18 min 34 s, 27.3 GB
+     - 13 min 7 s, 7.7 GB
+     - 31 min 44 s, 21.7 GB
+
+The lock check is not applicable in all six runs, since no lock folder lies
+beside the clone, as in R20. The project's scripts gave:
+
+* flat timing, pass: setup +13.48 ps at SS, hold +4.16 ps at FF and
+  +11.91 ps at SS;
+* IR share, pass: 1.72 / 1.76% (VDD / VSS) for the top with a segment;
+* scan shift through all 12 chains, pass (5,417, 1,811 / 1,812 and 884 flops);
+* pilot loop 56 cycles, reset check pass;
+* the clock report: the top's own registers at a mean of 528.2 ps (SS) and
+  333.9 ps (FF), the segments' registers 29 to 34 ps later at SS from their
+  views' insertion, and 10 to 15 ps later timed flat;
+* layout checks: the segment and the top pass, the tracker fails at 60.91%
+  utilization as in R21, so ``make signoff-a1`` ended with status 2.
+
+The hand-off (``build/handoff/A1``, 46 files) passed its GDS block check, view
+check and SDC check. Its figures, read by ``scripts/handoff_table.py``::
+
+    corner  pin_fF  earliest  latest  mean  early  late
+    SS  3.35  443  549  522.4  485.0  559.7
+    TT  3.53  344  424  398.4  370.3  426.6
+    FF  3.81  288  364  328.2  306.0  350.4
+
+B1 did not run in R24: B0's segment ECO on this segment takes 509 cells (B1-2).
+
 Not met and not run
 -------------------
 
-* A1's tracker fills 60.9% of A0's core against the 58% target.
-* R21 is not a clean build, and no release run (``--release``) ran on it.
-  R21's segment, laid out anew, is no longer A1's layout.
+* A1's tracker fills 60.9% of A0's core against the 58% target (R21, R24).
+* B1's segment has no layout within the 400-cell limit: on A1's own segment
+  the patch takes 509 cells, and on A0's segment with A1's ECO, where B1 took
+  396 cells, A1's ECO fails the equivalence check. B1 has no sign-off and no
+  hand-off. B1's tracker ECO of B1-2 read +5.8 ps setup and +2.9 ps hold in
+  sign-off's slack check alone (``--only slack``), and has no whole sign-off
+  run.
