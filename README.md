@@ -20,10 +20,13 @@ every level of both revisions, in the sign-off runs and in the release runs
 (`signoff run --release`), and every project script passes on both
 (run record Release 1.0 (R20)). The main branch still builds them unchanged.
 
-**A1 passes sign-off at every level in run R21, which is not a clean build;
-B1 is not laid out**, because B0's ECO on A1's new segment layout misses the
-400-cell limit (run record A1 and the first B1 ECOs). No release holds A1 or
-B1 yet, and `signoff/pending` lists what stays open.
+**A1 gives `SIGNOFF PASS` at every level, in the sign-off and the release
+runs, from one clean build, R24** (fresh clone of commit 4a0eaea), and its
+hand-off is built. A1 is not signed off, because the tracker's utilization
+misses its target. **B1 is not laid out**: B0's segment ECO misses the
+400-cell limit on A1's segment, and laid on A0's segment with A1's ECO it
+fits but that ECO fails the equivalence check (run record A1 and the first B1
+ECOs). No release holds A1 or B1, and `signoff/pending` lists what stays open.
 
 ![Routed top, drawn from run R17, whose sign-off figures R20 repeats](runs/wismar_ce_routed.png)
 
@@ -39,13 +42,13 @@ hold are the sign-off command's, with extracted parasitics at the slow (SS),
 typical and fast (FF) corners in both modes. The runs are described in
 `runs/`.
 
-A1's figures come from run R21, `make signoff-a1` with `--record` in a
-working checkout whose sources equal commit 98ee49c, in a build folder that
-had laid A1 out earlier the same day, so it is not a clean build and no
-release run (`--release`) ran on it (run record A1 and the first B1 ECOs).
-B1 has no figures yet.
+A1's figures come from run R24, `make signoff-a1 RELEASE=1`, the top's release
+run and `make handoff-a1` from a fresh clone of commit 4a0eaea with an empty
+build folder. Its recorded figures equal those of the earlier run R21. The
+commits after 4a0eaea change documents, records, a Makefile comment and add
+`scripts/handoff_table.py`. B1 has no figures.
 
-| Target | Specification | A0, measured (R20) | B0, measured (R20) | A1, measured (R21) |
+| Target | Specification | A0, measured (R20) | B0, measured (R20) | A1, measured (R24) |
 |---|---|---|---|---|
 | Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.7 ps, tracker +12.7 ps, top +55.4 ps | segment +1.2 ps, tracker +13.0 ps, top +55.3 ps | segment +18.2 ps, tracker +11.4 ps, top +66.0 ps |
 | Hold at FF | 8 ps uncertainty | segment +8.2 ps, tracker +8.6 ps, top +3.7 ps | segment +8.5 ps, tracker +6.3 ps, top +3.7 ps | segment +7.9 ps, tracker +8.3 ps, top +2.9 ps |
@@ -69,7 +72,7 @@ B1 has no figures yet.
 | Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.8 / 98.5% | segment 98.3 / 97.7%, tracker 99.3 / 99.2%, top 98.9 / 98.3% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
 | Equivalence of the final netlist | proved | every level (sign-off) | every level (sign-off; the partitions against B0's synthesis with A0's choices of operators); the equivalence checker proves each partition equal to B0's RTL in two steps (`make equiv-b0-PARTITION`) | every level (sign-off) |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved | A1 is laid out anew; B1 not laid out |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved | A1 is laid out anew; B1 not laid out (509 cells on A1's segment) |
 
 ### Cells: estimates against measured
 
@@ -93,9 +96,8 @@ cut to reach a size.
 ## Status
 
 The figures of A0 and B0 are from R20, one `make signoff` from a fresh clone
-of commit f7384a1, and those of A1 from R21 (commit 98ee49c's sources). The
-commits after 98ee49c change documents, records and a comment in A1's tracker
-patch.
+of commit f7384a1, and those of A1 from R24, from a fresh clone of commit
+4a0eaea.
 
 Closed:
 
@@ -108,10 +110,13 @@ Closed:
   `reply_polling`, `cut_stopped_row`, `cut_stopped_status`, and their `b0_`
   counterparts), and the interface specification lists the four as A0's and
   B0's differences (section Revisions).
-* A1's three levels give `SIGNOFF PASS` in R21, and its project scripts pass
-  but for the tracker's utilization (below): flat timing (+13.48 ps setup,
-  +4.16 ps hold), IR share (1.72 / 1.76%), scan shift of every chain, the
-  pilot loop (56 cycles) and the reset check.
+* A1's three levels give `SIGNOFF PASS` in the sign-off and the release runs
+  of the clean build R24, and its project scripts pass but for the tracker's
+  utilization (below): flat timing (+13.48 ps setup, +4.16 ps hold), IR share
+  (1.72 / 1.76%), scan shift of every chain, the pilot loop (56 cycles) and
+  the reset check. A1's hand-off (`make handoff-a1`) is built, and the
+  integration notes take their clock, port delay, pin, scan and IR figures
+  from it.
 * The interface specification gives the figures at the pins that a verifier
   needs: the first row after the last pilot tone (67 cycles), the status
   beat, the held pass, the edges of every register target, the reply register
@@ -149,18 +154,20 @@ Closed:
 
 Open for A1 and B1 (`signoff/pending`):
 
-* B1 is not laid out. B0's segment ECO on A1's new segment layout takes 509
-  cells against the limit of 400 (B1-2; 433 cells and -57.1 ps on the first
-  A1 layout, B1-1), because its mask split follows the segment's own
-  synthesis and repair. A1's segment as an ECO on A0's, which would keep
-  B0's ECO on its own layout, missed setup by 143 ps in a trial (T5). B1's
-  tracker ECO is built (135 cells) and not signed off; B1's top, sign-off and
-  scripts have not run.
+* B1 is not laid out. B0's segment ECO on A1's segment takes 509 cells
+  against the limit of 400 (B1-2), because its mask split follows the
+  segment's own synthesis and repair. With A1's segment as an ECO on A0's
+  (`A1_SEGMENT_ECO=1`, runs at commit 4a0eaea, outside the build and CI), A1
+  met timing (+21.6 ps) and B1's ECO took 396 cells at +0.29 ps (T7), but
+  sign-off's equivalence check finds 152 registers of A1's output pass that
+  differ from A1's synthesis in states that the patch's random patterns never
+  take (R23). That needs a patch whose reused nets are proved. B1's tracker
+  ECO is built (135 cells) and passed a slack check only; B1's top, sign-off,
+  scripts and hand-off have not run.
 * A1's tracker keeps A0's outline and fills 60.91% of its core against the
   58% target, since the waiting line adds 157 um2 of cells; a new outline at
   58% would miss the tracker's die-area goal of 5,790 um2 instead.
-* A1 has no clean build, no release run, no tag and no hand-off, and the
-  integration notes still give the figures of runs before release 1.0.
+* A1 and B1 have no release and no tag, since B1 is open.
 * No register tells A1 from A0 or B1 from B0 (`IDENTIFICATION` reads
   0x5743_0001 in all four).
 * A pilot at tone 0, which the placement rule excludes, takes the old slope in
@@ -203,16 +210,16 @@ KLayout, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, and the
 team's synthesis, layout, simulation and equivalence tools, which `tools/`
 names with their versions and steps. Results go to `build/`. It checks A0
 and B0 first, then A1 and B1 (`make ci-a1`): their function checks, A1's
-segment through placement with equivalence, and the early checks. In a clean
-clone of commit 4b0fa83 with an empty environment it passed in 22 min 23 s,
-over the 20 minutes that CI aims at.
+synthesis and the early checks on its netlists. In a clean clone of commit
+4b0fa83 with an empty environment it passed in 22 min 23 s, over the 20
+minutes that CI aims at; A1's segment placement has left CI since.
 
 | Command | Does |
 |---|---|
 | `make synth` | synthesis of every level |
 | `make gds-LEVEL` | placement, clock tree, routing, the level's ECO if it has one (`flow/eco/`) and GDS of one level |
 | `make views-PARTITION` | the abstract and the slow, typical and fast Liberty views of a routed partition |
-| `make signoff-a1b1` | A1 and B1 in their tree `build/a1` (`make a1-sources`): every level of A1 to GDS, B1's ECOs on A1's layouts, the sign-off command on the six configurations `signoff/LEVEL-a1.toml` and `signoff/LEVEL-b1.toml` into `build/signoff/a1`, the project's checks and the release runs (`signoff-a1`, `signoff-b1`, `release-LEVEL-a1`); `make frozen-lists-b1` writes B1's frozen tables |
+| `make signoff-a1b1` | A1 and B1 in their tree `build/a1` (`make a1-sources`): every level of A1 to GDS, B1's ECOs on A1's layouts, the sign-off command on the six configurations `signoff/LEVEL-a1.toml` and `signoff/LEVEL-b1.toml` into `build/signoff/a1`, the project's checks and the release runs (`signoff-a1`, `signoff-b1`, `release-LEVEL-a1`); `make frozen-lists-b1` writes B1's frozen tables; `make handoff-a1`, `make handoff-b1` copy the tree's hand-offs to `build/handoff/A1` and `B1` |
 | `make signoff` | both revisions: every level of A0 to GDS, the sign-off command on each (partitions side by side, then the top) and the project's checks, then B0's ECOs, sign-off and checks (`signoff-a0`, `signoff-b0`), with each level's release run (`make release-NAME`, into `build/signoff/release/NAME`) started once its sign-off run has recorded its figures; needs `/usr/bin/time` |
 | `make feed-points` | the IR feed points of every level from the routed layouts, into `signoff/LEVEL.feeds.toml` |
 | `make handoff [REVISION=A0 or B0]` | a revision's hand-off views into `build/handoff/REVISION` |
