@@ -579,8 +579,8 @@ $(B0_PATCHES_OUT): build/pnr/%/b0/eco.patch: build/synth/%/synth.v $(B0_SYNTH_DI
 		build/pnr/%/routed.def scripts/eco_patch.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py build/synth/$*/synth.v $(B0_SYNTH_DIR)/$*/synth.v \
-		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(B0_CELL_LIMIT) -o $@.tmp \
-		| tee $(@D)/patch.log
+		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(B0_CELL_LIMIT) $(B0_PATCH_OPTIONS_$*) \
+		-o $@.tmp | tee $(@D)/patch.log
 	mv $@.tmp $@
 
 # The stage runs on a copy of the base's filled database, as the A0 ECO of the top does, with
@@ -906,7 +906,12 @@ A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl t
 # instead (section LAYOUT ON ANOTHER BUILD'S LEVELS), which sign-off's equivalence check fails
 # (run record A1 and the first B1 ECOs, R23).
 A1_SEGMENT_ECO ?=
-A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR))
+# B0's segment patch on A1's segment leaves out the single-load links of the mask branches that it
+# copies, reads each value from the net nearest its registers, and keeps the configuration read
+# multiplexer behind one product term (run record A1 and the first B1 ECOs, B1-3 and B1-4).
+B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest
+A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR)) \
+	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)'
 
 # What A1's segment is laid out on in that case: A0's routed segment and the file of choices of
 # A0's synthesis.

@@ -571,9 +571,10 @@ class Source:
 
 
 class MaskSplit:
-    def __init__(self, new, layout, ends, new_ends):
+    def __init__(self, new, layout, ends, new_ends, short_shadows=False):
         self.new = new
         self.layout = layout
+        self.short_shadows = short_shadows
         self.full = layout.patterns.mask
         self.cells = []                  # sources of kind "cell", in the order they were made
         self.rewires = {}                # (cell, pin) -> Source
@@ -1353,6 +1354,52 @@ class MaskSplit:
                 net = layout.cells[cell][1]["A"]
             return flips
 
+        # With short_shadows a copy leaves out the links of the branch that feed one load
+        # alone: a buffer, or an inverter behind an inverter, whose load then reads the net
+        # before the pair. Where the repair has grown long
+        # chains on a tree whose loads need two or three new masks, the copies of those chains
+        # cost more cells than the patch has room for; the stage's sizing drives the shorter
+        # copies instead.
+        if self.short_shadows:
+            users = collections.Counter()
+            listed = set()
+            for place, name in moves.items():
+                net = layout.cells[place[0]][1][place[1]]
+                top = tops[place]
+                value = complement(name) if parity(net, top) else name
+                users[(net, value)] += 1
+                while net != top and (net, value) not in listed:
+                    listed.add((net, value))
+                    above = layout.cells[layout.driver[net][0]][1]["A"]
+                    users[(above, value)] += 1
+                    net = above
+
+            def single(net, top, value):
+                return net != top and users[(net, value)] == 1
+
+            def short(net, top, value):
+                if net == top:
+                    return self.source(value)
+                key = (net, value)
+                if key in shadows:
+                    return shadows[key]
+                cell = layout.driver[net][0]
+                above = layout.cells[cell][1]["A"]
+                if single(net, top, value) and layout.is_buffer(cell):
+                    found = short(above, top, value)
+                elif (single(net, top, value) and inverts(cell) and above != top
+                      and inverts(layout.driver[above][0])):
+                    found = short(layout.cells[layout.driver[above][0]][1]["A"], top, value)
+                else:
+                    parent = short(above, top, value)
+                    master = layout.cells[cell][0]
+                    output = layout.patterns.evaluate(master, "Y", {"A": parent.value})
+                    found = self.new_cell(master, {"A": parent}, output)
+                shadows[key] = found
+                return found
+
+            shadow = short  # noqa: F811
+
         for place, name in sorted(moves.items(), key=repr):
             net = layout.cells[place[0]][1][place[1]]
             top = tops[place]
@@ -1405,6 +1452,74 @@ class MaskSplit:
             self.actual[net] = evaluate(master, pin, values)
             if index and len(self.words(net)) == 1 and self.actual[net] == self.target_value(net):
                 self.gated.setdefault(self.actual[net], Source("layout", self.actual[net], net=net))
+
+
+# SPLICED ENDPOINTS
+# Where a changed endpoint's new value is its layout value with one product term added
+# (new = old | term), the endpoint keeps its layout logic behind one OR2, and the term is an AND
+# of register outputs and ports: those that are 1 wherever the term must be, less every one
+# that the term can do without. A read multiplexer that gains one source keeps its other inputs
+# this way, with the address decode of that source rebuilt from the address register.
+def splice(patch, new, layout, layout_net, old_value, new_value):
+    full = new.patterns.mask
+    need = new_value & ~old_value
+    if not need or old_value & ~new_value:
+        return None
+    literals = []
+    for net, (cell, pin) in sorted(layout.driver.items()):
+        if is_anchor(layout.cells[cell][0]):
+            value = layout.value(net)
+            literals.append((value, ["pin", layout.odb_names[cell], pin]))
+            other = patch.index.get((full & ~value, layout.support(net)))
+            if other is not None:
+                literals.append((full & ~value, other))
+    for port in sorted(layout.inputs):
+        literals.append((layout.value(port), ["port", port]))
+    registers = layout.anchors()
+    for cell, (master, pins) in sorted(new.cells.items()):
+        if is_anchor(master) and register_key(cell) not in registers:
+            for pin, net in pins.items():
+                if pin in OUTPUT_PINS:
+                    literals.append((new.value(net), net))
+                    for load, _ in new.loads.get(net, []):
+                        if function(new.cells[load][0]) == "INV":
+                            literals.append((full & ~new.value(net), new.cells[load][1]["Y"]))
+    chosen = [literal for literal in literals if not need & ~literal[0]]
+    cube = full
+    for value, _ in chosen:
+        cube &= value
+    if cube & ~new_value:
+        return None
+    for index in reversed(range(len(chosen))):
+        trial = full
+        for other, (value, _) in enumerate(chosen):
+            if other != index:
+                trial &= value
+        if not trial & ~new_value:
+            del chosen[index]
+    if len(chosen) > 12:
+        return None
+
+    def reference(source):
+        return source if isinstance(source, list) else patch.reference(source)
+
+    inputs = [reference(source) for _, source in chosen]
+    while len(inputs) > 1:
+        group, inputs = inputs[:4], inputs[4:]
+        name = f"splice_{len(patch.cells)}"
+        output = patch.name(name + "_y")
+        patch.cells[name] = (f"AND{len(group)}x1_ASAP7_75t_L" if len(group) > 2 else "AND2x2_ASAP7_75t_L",
+                             [("Y", ["new", output])] + list(zip("ABCD", group)))
+        inputs.append(["new", output])
+    if layout_net in layout.inputs:
+        kept = ["port", layout_net]
+    else:
+        driver, pin = layout.driver[layout_net]
+        kept = ["pin", layout.odb_names[driver], pin]
+    name = f"splice_{len(patch.cells)}"
+    output = patch.name(name + "_y")
+    patch.cells[name] = ("OR2x2_ASAP7_75t_L", [("Y", ["new", output]), ("A", kept), ("B", inputs[0])])
+    return ["new", output]
 
 
 def split_reference(patch, source, scope):
@@ -1461,6 +1576,10 @@ def main():
     parser.add_argument("--limit", type=int, help="most cells that the patch may add")
     parser.add_argument("--no-split", action="store_true",
                         help="take changed mask words as plain cones, without the mask split")
+    parser.add_argument("--short-shadows", action="store_true",
+                        help="leave out the single-load buffers and inverter pairs of copied mask branches")
+    parser.add_argument("--splice", action="store_true",
+                        help="keep a changed endpoint's layout logic behind an OR2 with a product term of register outputs")
     parser.add_argument("--sparse", action="store_true",
                         help="give the upper half of the patterns sparse register outputs, as with --control")
     parser.add_argument("--earliest", action="store_true",
@@ -1520,7 +1639,7 @@ def main():
     layout_ends = values(layout)
     layout_nets = layout.endpoints()
     sources = {}
-    split = MaskSplit(new, layout, ends, [new_nets[end] for end in changed])
+    split = MaskSplit(new, layout, ends, [new_nets[end] for end in changed], args.short_shadows)
     # The split serves B0's mask words. A change of other registers can look like one to it, and
     # its every-combination patterns then outgrow memory (34 control registers in A1's segment).
     if args.no_split:
@@ -1573,13 +1692,22 @@ def main():
         rewired.append((layout.odb_names[cell], pin, split_reference(patch, source, unit(cell))))
     split_cells = len(patch.cells)
     copied = 0
+    spliced = 0
     for key, pin in changed:
         if key not in registers:
             patch.add_flop(new_registers[key])
         elif patched_ends.get((key, pin)) != new_ends[(key, pin)]:
             cell = registers[key]
-            rewired.append((layout.odb_names[cell], pin, patch.reference(new_nets[(key, pin)])))
-            copied += 1
+            reference = None
+            if args.splice:
+                reference = splice(patch, new, layout, layout.cells[cell][1][pin],
+                                   patched_ends[(key, pin)], new_ends[(key, pin)])
+            if reference is None:
+                reference = patch.reference(new_nets[(key, pin)])
+                copied += 1
+            else:
+                spliced += 1
+            rewired.append((layout.odb_names[cell], pin, reference))
 
     with open(args.output, "w") as stream:
         stream.write(f"# {os.path.basename(args.old)} to {os.path.basename(args.new)}: "
@@ -1616,7 +1744,8 @@ def main():
             else:
                 print(f"  {word}: gates of the new netlist")
     print(f"eco_patch: {len(patch.cells)} cells and {len(patch.flops)} flops to add, "
-          f"{len(rewired)} pins to rewire: {len(sources)} new sources, {copied} new cones")
+          f"{len(rewired)} pins to rewire: {len(sources)} new sources, {copied} new cones, "
+          f"{spliced} spliced")
     for name, count in sorted(units.items()):
         print(f"  {name}: {count} cells")
     for cell, pin in changed[:40]:
