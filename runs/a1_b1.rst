@@ -352,6 +352,96 @@ check and SDC check. Its figures, read by ``scripts/handoff_table.py``::
 
 B1 did not run in R24: B0's segment ECO on this segment takes 509 cells (B1-2).
 
+B1-3 to B1-5: a smaller patch for B1's segment
+----------------------------------------------
+
+On R24's segment (the same layout as R21's) B0's segment patch held 503 cells
+and 5 flops. Of the mask split's 437 cells, about 240 were copies of the base
+mask's buffer and inverter branches, chains of single-load buffers among
+them, and 50 more copied the whole configuration read multiplexer of
+``config_read_data[1]``, which gains ``symmetric_register``'s bit. The mask
+gates of ``tap_word[1]`` and ``tap_word[5]`` are an AND2 of two gates that
+the repair rebuilt, each of which reads a null flag that the new mask drops,
+so the split copies the new netlist's gates for them.
+
+``scripts/eco_patch.py`` has two new options, which B1's segment patch uses
+(``B1_SEGMENT_PATCH_OPTIONS`` in the Makefile) and A0's and B0's do not:
+
+* ``--short-shadows``: a copied branch leaves out a buffer that feeds one load
+  alone, and an inverter with one load behind another inverter, whose load
+  then reads the net before the pair;
+* ``--splice``: a changed endpoint whose new value is its layout value with one
+  product term added keeps its layout logic behind one OR2, and the term is
+  an AND of register outputs and ports, reduced to those it needs. For
+  ``config_read_data[1]`` it is the address register's eight bits,
+  ``access_write``, the reset and ``symmetric_register``, in four AND cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial (on A1's segment rebuilt at commit 64c49a9, whose sign-off figures equal R24's)
+     - Patch options
+     - Patch: cells + flops
+     - Stage: cells added
+     - Setup at the flow's report
+   * - B1-2
+     - as B0's
+     - 503 + 5
+     - not run
+     - not run
+   * - B1-3
+     - ``--short-shadows --splice``
+     - 371 + 5
+     - 444, over the limit of 400
+     - -81.1 ps
+   * - B1-4
+     - and ``--earliest``
+     - 371 + 5
+     - 436, over the limit
+     - -71.3 ps
+   * - B1-5
+     - as B1-4, on A1's segment laid out again with a 50 ps setup margin in its
+       repair
+     - 424 + 5
+     - not run
+     - not run
+
+In B1-3 and B1-4 the stage's repair added 23 buffers for transition and
+capacitance and 33 to 41 more for setup, and 4 hold cells. B1-4's worst path
+runs from ``length_code[0]`` through two buffers of its tree, the copied mask
+gate of ``tap_word[2]`` and ``tap_word[4]`` (an OA221x2 with five loads and a
+72 ps transition), a buffer that the repair put behind it, the gated copy of
+an operand bit (AND2x4) and the pre-adder's carry chain of 15 cells to
+``u_product_array.gen_slot[1].a[15]``. The mask gate, the buffer and the gated
+copy take 142 ps of it. B1-5's
+margin grew the base's buffer trees, and the patch grew with them. None of the
+three trials gives B1's segment a layout within the limit.
+
+B1's tracker on R24's tracker, whole sign-off
+---------------------------------------------
+
+B1's tracker ECO (B1-2) on the rebuilt A1 tracker ran the whole sign-off
+once. It failed ``clocks``: at TT the clock transition at four of 3,636
+register clock pins reached 77.1 ps against 60 ps, at
+``u_registers.loss_threshold[8]`` and its neighbours, on a leaf to which the
+patch had added new flops. Three more checks (``gatesim``, ``size``,
+``equiv``) could not run, since B1's aligned synthesis of the tracker had not
+been built before it. The other 24 checks passed.
+
+T10: A1's tracker at 58% utilization
+------------------------------------
+
+In a copy of the tree, A1's tracker took its width from 58% utilization, as
+A0's does, in place of A0's outline. Its die came to 23.27 x 259.95 um, 1.03 um
+wider than A0's, and the floorplan check passed at 58.0%. The top placed the
+row from the partitions' widths with gaps of 6.76 um, and its feed points
+moved (the partitions' did not). The tracker's die is then 6,050 um2, against
+its die-area limit of 5,790 um2. At the row's height the limit allows a die
+22.27 um wide, and A1's 3,152 um2 of cells fill a core of that width to
+60.9%, so the tracker cannot meet both its die-area limit and 58% with A1's
+cells. A1 keeps A0's outline, which meets the limit, and the utilization
+stays a miss. The trial was not committed.
+
 Not met and not run
 -------------------
 
