@@ -397,6 +397,15 @@ foreach entry $clocks {
   patch_connect $flop CLK $leaf
   dict incr added_sinks [$leaf getName]
   patch_connect $flop SE [[$nearest findITerm SE] getNet]
+  # Where the edit asks for it, a new flop farther than eco_flop_reach (um) from the register
+  # whose leaf it takes moves next to that register, and the detailed placement finds it a free
+  # site there. A leaf wire of 45 to 70 um took the clock transition at B1's tracker's new flops
+  # to 77 ps at TT, over the limit of 60 ps.
+  if { [info exists ::eco_flop_reach]
+       && [patch_distance $flop $nearest] > $::eco_flop_reach * [$block getDbUnitsPerMicron] } {
+    set box [$nearest getBBox]
+    $flop setLocation [$box xMin] [$box yMin]
+  }
 
   set before "NULL"
   foreach candidate $chain_flops {
