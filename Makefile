@@ -593,7 +593,7 @@ $(B0_LAYOUTS): build/pnr/%/b0/final.def: build/pnr/%/routed.def build/pnr/%/b0/e
 	cp $(PNR_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_1_base.odb
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_1_base.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(B0_RESULTS)/6_1_base.spef
-	$(B0_ECO_SETTINGS) ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(B0_CELL_LIMIT) $(layout_flow) \
+	$(B0_ECO_SETTINGS) $(B0_ECO_SETTINGS_$*) ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(B0_CELL_LIMIT) $(layout_flow) \
 		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
 		FLOW_VARIANT=$(B0_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	test -s $(B0_RESULTS)/6_1_fill.odb
@@ -910,8 +910,12 @@ A1_SEGMENT_ECO ?=
 # copies, reads each value from the net nearest its registers, and keeps the configuration read
 # multiplexer behind one product term (run record A1 and the first B1 ECOs, B1-3 and B1-4).
 B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest
+# B1's tracker's new flops move next to the registers whose clock leaves they take, where those lie
+# more than 20 um away (run record A1 and the first B1 ECOs, B1's tracker).
+B1_TRACKER_ECO_SETTINGS := ECO_FLOP_REACH=20
 A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR)) \
-	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)'
+	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)' \
+	'B0_ECO_SETTINGS_ce_tracker=$(B1_TRACKER_ECO_SETTINGS)'
 
 # What A1's segment is laid out on in that case: A0's routed segment and the file of choices of
 # A0's synthesis.
