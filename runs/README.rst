@@ -666,6 +666,61 @@ inputs.
      - 0
      - 34,069, 5,783 and 172,907 um2 die; tracker 60.91% of its core
      - A1 and the first B1 ECOs
+   * - R25
+     - 64c49a9, working checkout, empty build folder on a new machine
+     - ce_segment, ce_tracker, wismar_ce (A1)
+     - ``make signoff-a1 RELEASE=1``: PASS on every sign-off run with R24's setup and hold, scripts pass but the tracker's utilization; timing columns are sign-off's; the figures it wrote to ``runs/signoff.csv`` were not committed
+     - +18.2, +11.4, +66.0
+     - 0
+     - +7.9, +8.3, +2.9
+     - not read
+     - 0
+     - as R24
+     - A1 and the first B1 ECOs
+   * - B1-3, B1-4
+     - 8f3bc49's patch options on R25's segment
+     - ce_segment (B1)
+     - B0's segment ECO with the shorter copies of the mask branches and the spliced read multiplexer, without and with the nets nearest the registers; stopped by the cell limit after the stage's repair
+     - -81.1, -71.3 (flow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - patch 376 cells, stage 444 and 436 against 400
+     - A1 and the first B1 ECOs
+   * - B1-5
+     - as B1-4, trial tree
+     - ce_segment (A1, B1)
+     - A1's segment laid out with a 50 ps setup margin in its repair, B1's patch on it over the cell limit
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - patch 429 cells
+     - A1 and the first B1 ECOs
+   * - T10
+     - 64c49a9 with A0's tracker flow, trial tree
+     - ce_tracker, wismar_ce (A1)
+     - A1's tracker at 58% utilization and the top on it, routed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - tracker die 6,050 um2 against its limit of 5,790
+     - A1 and the first B1 ECOs
+   * - B1-6
+     - 3fd041d on R25's tracker
+     - ce_tracker (B1)
+     - B0's tracker ECO with the new flops at their clock leaves, whole sign-off PASS (28 checks)
+     - +4.4 (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - not read
+     - 0
+     - 131 cells added
+     - A1 and the first B1 ECOs
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are

@@ -379,7 +379,7 @@ so the split copies the new netlist's gates for them.
 .. list-table::
    :header-rows: 1
 
-   * - Trial (on A1's segment rebuilt at commit 64c49a9, whose sign-off figures equal R24's)
+   * - Trial (on R25's segment, whose sign-off figures equal R24's)
      - Patch options
      - Patch: cells + flops
      - Stage: cells added
@@ -417,16 +417,33 @@ copy take 142 ps of it. B1-5's
 margin grew the base's buffer trees, and the patch grew with them. None of the
 three trials gives B1's segment a layout within the limit.
 
-B1's tracker on R24's tracker, whole sign-off
----------------------------------------------
+B1's tracker on R25's tracker, whole sign-off (B1-6)
+----------------------------------------------------
 
-B1's tracker ECO (B1-2) on the rebuilt A1 tracker ran the whole sign-off
-once. It failed ``clocks``: at TT the clock transition at four of 3,636
+R25 is ``make signoff-a1 RELEASE=1`` in the working checkout at commit 64c49a9
+with an empty build folder on a new machine. Every A1 level passed its
+sign-off run with R24's setup and hold figures, and the scripts gave R24's
+results (the tracker's utilization again fails).
+
+B1's tracker ECO (B1-2's settings) on R25's tracker ran the whole sign-off
+first. It failed ``clocks``: at TT the clock transition at four of 3,636
 register clock pins reached 77.1 ps against 60 ps, at
 ``u_registers.loss_threshold[8]`` and its neighbours, on a leaf to which the
 patch had added new flops. Three more checks (``gatesim``, ``size``,
 ``equiv``) could not run, since B1's aligned synthesis of the tracker had not
 been built before it. The other 24 checks passed.
+
+The new flops had taken the leaves of the nearest registers on their gated
+clock, 45 to 70 um away for nine of the thirteen. With ``ECO_FLOP_REACH=20``
+(B1-6, commit 3fd041d) a new flop farther than 20 um from that register moves
+next to it, and the detailed placement finds it a site. The nine moved flops
+then reach their leaves at 287 to 293 ps, and the stage added 131 cells (41
+removed, 3 hold cells) with -0.9 ps at the flow's report. The whole sign-off
+of ``ce_tracker-b1`` passed, all 28 checks: setup +4.4 ps at SS, hold +8.1 ps
+at FF, 131 cells added and none moved. The tracker's frozen table that the
+generator writes for this ECO equals the committed
+``signoff/ce_tracker-b1.frozen.toml``. The figures this run wrote to
+``runs/signoff.csv`` were not committed, since it is not a clean build.
 
 T10: A1's tracker at 58% utilization
 ------------------------------------
@@ -440,15 +457,17 @@ its die-area limit of 5,790 um2. At the row's height the limit allows a die
 22.27 um wide, and A1's 3,152 um2 of cells fill a core of that width to
 60.9%, so the tracker cannot meet both its die-area limit and 58% with A1's
 cells. A1 keeps A0's outline, which meets the limit, and the utilization
-stays a miss. The trial was not committed.
+stays a miss. The trial's change was not kept.
 
 Not met and not run
 -------------------
 
-* A1's tracker fills 60.9% of A0's core against the 58% target (R21, R24).
+* A1's tracker fills 60.9% of A0's core against the 58% target (R21, R24,
+  R25); at 58% it would exceed its die-area limit (T10).
 * B1's segment has no layout within the 400-cell limit: on A1's own segment
-  the patch takes 509 cells, and on A0's segment with A1's ECO, where B1 took
-  396 cells, A1's ECO fails the equivalence check. B1 has no sign-off and no
-  hand-off. B1's tracker ECO of B1-2 read +5.8 ps setup and +2.9 ps hold in
-  sign-off's slack check alone (``--only slack``), and has no whole sign-off
-  run.
+  the patch takes 376 cells and the stage 436, at -71.3 ps (B1-4), and on A0's
+  segment with A1's ECO, where B1 took 396 cells, A1's ECO fails the
+  equivalence check (R23). B1's segment and top have no layout, and B1 has no
+  sign-off of the segment or the top, no scripts and no hand-off.
+* B1's tracker passed its whole sign-off on R25's tracker (B1-6), outside a
+  clean build.

@@ -23,10 +23,12 @@ every level of both revisions, in the sign-off runs and in the release runs
 **A1 gives `SIGNOFF PASS` at every level, in the sign-off and the release
 runs, from one clean build, R24** (fresh clone of commit 4a0eaea), and its
 hand-off is built. A1 is not signed off, because the tracker's utilization
-misses its target. **B1 is not laid out**: B0's segment ECO misses the
-400-cell limit on A1's segment, and laid on A0's segment with A1's ECO it
-fits but that ECO fails the equivalence check (run record A1 and the first B1
-ECOs). No release holds A1 or B1, and `signoff/pending` lists what stays open.
+misses its target. **B1's segment and top are not laid out**: B0's segment
+ECO on A1's segment takes 436 cells against the limit of 400 and misses setup
+by 71.3 ps in the flow's report, and laid on A0's segment with A1's ECO it fits but that ECO fails
+the equivalence check. B1's tracker ECO passes its whole sign-off, outside a
+clean build (run record A1 and the first B1 ECOs). No release holds A1 or B1,
+and `signoff/pending` lists what stays open.
 
 ![Routed top, drawn from run R17, whose sign-off figures R20 repeats](runs/wismar_ce_routed.png)
 
@@ -44,9 +46,14 @@ typical and fast (FF) corners in both modes. The runs are described in
 
 A1's figures come from run R24, `make signoff-a1 RELEASE=1`, the top's release
 run and `make handoff-a1` from a fresh clone of commit 4a0eaea with an empty
-build folder. Its recorded figures equal those of the earlier run R21. The
-commits after 4a0eaea change documents, records, a Makefile comment and add
-`scripts/handoff_table.py`. B1 has no figures.
+build folder. Its recorded figures equal those of the earlier run R21, and
+R25 (`make signoff-a1 RELEASE=1` at commit 64c49a9, in an empty build folder
+on a new machine) gave the same setup and hold at every level. The commits
+after 4a0eaea add `scripts/handoff_table.py`, options of
+`scripts/eco_patch.py` and of the ECO stage that only B1's ECOs use, and
+change documents and records; none changes A1's layouts. B1 has figures only
+for its tracker (B1-6, at commit 3fd041d on R25's tracker: setup +4.4 ps,
+hold +8.1 ps, 131 cells added).
 
 | Target | Specification | A0, measured (R20) | B0, measured (R20) | A1, measured (R24) |
 |---|---|---|---|---|
@@ -72,7 +79,7 @@ commits after 4a0eaea change documents, records, a Makefile comment and add
 | Coverage, lines / branches | at least 90% | segment 98.2 / 97.6%, tracker 99.3 / 99.2%, top 98.9 / 98.4% | segment 98.4 / 98.1%, tracker 99.3 / 99.2%, top 98.8 / 98.5% | segment 98.3 / 97.7%, tracker 99.3 / 99.2%, top 98.9 / 98.3% |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 | segment 28 / 17, tracker 27 / 16, top 30 / 20 |
 | Equivalence of the final netlist | proved | every level (sign-off) | every level (sign-off; the partitions against B0's synthesis with A0's choices of operators); the equivalence checker proves each partition equal to B0's RTL in two steps (`make equiv-b0-PARTITION`) | every level (sign-off) |
-| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved | A1 is laid out anew; B1 not laid out (509 cells on A1's segment) |
+| ECO size | at most 400 cells added or moved a partition, 150 at the top | none | segment 393 added (113 of A0's gates swapped to SLVT in place), tracker 118 added, top 0; none moved | A1 is laid out anew; B1: segment 436 added against 400, not laid out (B1-4), tracker 131 added, none moved (B1-6) |
 
 ### Cells: estimates against measured
 
@@ -154,19 +161,22 @@ Closed:
 
 Open for A1 and B1 (`signoff/pending`):
 
-* B1 is not laid out. B0's segment ECO on A1's segment takes 509 cells
-  against the limit of 400 (B1-2), because its mask split follows the
-  segment's own synthesis and repair. With A1's segment as an ECO on A0's
-  (`A1_SEGMENT_ECO=1`, runs at commit 4a0eaea, outside the build and CI), A1
-  met timing (+21.6 ps) and B1's ECO took 396 cells at +0.29 ps (T7), but
-  sign-off's equivalence check finds 152 registers of A1's output pass that
-  differ from A1's synthesis in states that the patch's random patterns never
-  take (R23). That needs a patch whose reused nets are proved. B1's tracker
-  ECO is built (135 cells) and passed a slack check only; B1's top, sign-off,
-  scripts and hand-off have not run.
+* B1's segment is not laid out. B0's segment patch on A1's segment takes 376
+  cells with the options that B1 uses (508 without them), and the stage's
+  repair takes it to 436 against the limit of 400, with setup at -71.3 ps in
+  the flow's report (B1-4): on the worst path, from `length_code[0]` into a
+  pre-adder, a copied mask gate, a repair buffer and the gated copy of an
+  operand bit take 142 ps. With A1's segment as an ECO on A0's (`A1_SEGMENT_ECO=1`, runs at
+  commit 4a0eaea, outside the build and CI), A1 met timing (+21.6 ps) and
+  B1's ECO took 396 cells at +0.29 ps (T7), but sign-off's equivalence check
+  finds 152 registers of A1's output pass that differ from A1's synthesis in
+  states that the patch's random patterns never take (R23). That needs a
+  patch whose changed endpoints and reused nets are proved. B1's tracker ECO
+  passes its whole sign-off (B1-6, setup +4.4 ps, hold +8.1 ps), outside a
+  clean build; B1's top, its scripts and hand-off have not run.
 * A1's tracker keeps A0's outline and fills 60.91% of its core against the
-  58% target, since the waiting line adds 157 um2 of cells; a new outline at
-  58% would miss the tracker's die-area goal of 5,790 um2 instead.
+  58% target, since the waiting line adds 157 um2 of cells; at 58% its die
+  would be 6,050 um2 against the die-area limit of 5,790 um2 (trial T10).
 * A1 and B1 have no release and no tag, since B1 is open.
 * No register tells A1 from A0 or B1 from B0 (`IDENTIFICATION` reads
   0x5743_0001 in all four).
@@ -210,9 +220,8 @@ KLayout, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, and the
 team's synthesis, layout, simulation and equivalence tools, which `tools/`
 names with their versions and steps. Results go to `build/`. It checks A0
 and B0 first, then A1 and B1 (`make ci-a1`): their function checks, A1's
-synthesis and the early checks on its netlists. In a clean clone of commit
-4b0fa83 with an empty environment it passed in 22 min 23 s, over the 20
-minutes that CI aims at; A1's segment placement has left CI since.
+synthesis and the early checks on its netlists. CI passed commit 64c49a9 in
+21 min 47 s, over the 20 minutes that CI aims at.
 
 | Command | Does |
 |---|---|
