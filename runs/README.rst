@@ -688,6 +688,17 @@ inputs.
      - not run
      - patch 376 cells, stage 444 and 436 against 400
      - A1 and the first B1 ECOs
+   * - B1-7
+     - as B1-4, trial settings
+     - ce_segment (B1)
+     - B1-4's patch with a buffering repair and swaps under 60 ps, stopped by the cell limit
+     - -21.3 (flow)
+     - not read
+     - not read
+     - not read
+     - not run
+     - 617 cells against 400
+     - A1 and the first B1 ECOs
    * - B1-5
      - as B1-4, trial tree
      - ce_segment (A1, B1)

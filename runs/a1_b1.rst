@@ -352,8 +352,8 @@ check and SDC check. Its figures, read by ``scripts/handoff_table.py``::
 
 B1 did not run in R24: B0's segment ECO on this segment takes 509 cells (B1-2).
 
-B1-3 to B1-5: a smaller patch for B1's segment
-----------------------------------------------
+B1-3 to B1-5 and B1-7: a smaller patch for B1's segment
+-------------------------------------------------------
 
 On R24's segment (the same layout as R21's) B0's segment patch held 503 cells
 and 5 flops. Of the mask split's 437 cells, about 240 were copies of the base
@@ -399,6 +399,11 @@ so the split copies the new netlist's gates for them.
      - 371 + 5
      - 436, over the limit
      - -71.3 ps
+   * - B1-7
+     - as B1-4, with a buffering repair and swaps under 60 ps
+     - 371 + 5
+     - 617, over the limit
+     - -21.3 ps
    * - B1-5
      - as B1-4, on A1's segment laid out again with a 50 ps setup margin in its
        repair
@@ -414,8 +419,10 @@ gate of ``tap_word[2]`` and ``tap_word[4]`` (an OA221x2 with five loads and a
 an operand bit (AND2x4) and the pre-adder's carry chain of 15 cells to
 ``u_product_array.gen_slot[1].a[15]``. The mask gate, the buffer and the gated
 copy take 142 ps of it. B1-5's
-margin grew the base's buffer trees, and the patch grew with them. None of the
-three trials gives B1's segment a layout within the limit.
+margin grew the base's buffer trees, and the patch grew with them. B1-7 shows
+how far the stage's repair can go on B1-4's patch when it may buffer: 305
+buffers in, 68 out, and setup still -21.3 ps on the same path. None of the
+four trials gives B1's segment a layout within the limit.
 
 B1's tracker on R25's tracker, whole sign-off (B1-6)
 ----------------------------------------------------

@@ -166,7 +166,8 @@ Open for A1 and B1 (`signoff/pending`):
   repair takes it to 436 against the limit of 400, with setup at -71.3 ps in
   the flow's report (B1-4): on the worst path, from `length_code[0]` into a
   pre-adder, a copied mask gate, a repair buffer and the gated copy of an
-  operand bit take 142 ps. With A1's segment as an ECO on A0's (`A1_SEGMENT_ECO=1`, runs at
+  operand bit take 142 ps. A repair that may buffer reaches -21.3 ps at 617
+  cells (B1-7). With A1's segment as an ECO on A0's (`A1_SEGMENT_ECO=1`, runs at
   commit 4a0eaea, outside the build and CI), A1 met timing (+21.6 ps) and
   B1's ECO took 396 cells at +0.29 ps (T7), but sign-off's equivalence check
   finds 152 registers of A1's output pass that differ from A1's synthesis in
