@@ -355,8 +355,8 @@ B1 did not run in R24: B0's segment ECO on this segment takes 509 cells (B1-2).
 B1-3 to B1-5 and B1-7: a smaller patch for B1's segment
 -------------------------------------------------------
 
-On R24's segment (the same layout as R21's) B0's segment patch held 503 cells
-and 5 flops. Of the mask split's 437 cells, about 240 were copies of the base
+On R25's segment, whose sign-off figures equal R24's and R21's, B0's segment
+patch held 503 cells and 5 flops. Of the mask split's 437 cells, about 240 were copies of the base
 mask's buffer and inverter branches, chains of single-load buffers among
 them, and 50 more copied the whole configuration read multiplexer of
 ``config_read_data[1]``, which gains ``symmetric_register``'s bit. The mask
