@@ -633,8 +633,15 @@ foreach inst [$block getInsts] {
 
 # Worst path after the repair
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1
+# With ECO_OVER_LIMIT = warn a patch over the limit is laid out all the same, so that the layout
+# exists and sign-off reports the miss.
 if { [info exists ::env(ECO_CELL_LIMIT)] && [llength $::eco_new_cells] > $::env(ECO_CELL_LIMIT) } {
-  utl::error FLW 973 "Patch: [llength $::eco_new_cells] cells added, over the limit of $::env(ECO_CELL_LIMIT)."
+  set message "Patch: [llength $::eco_new_cells] cells added, over the limit of $::env(ECO_CELL_LIMIT)."
+  if { [info exists ::env(ECO_OVER_LIMIT)] && $::env(ECO_OVER_LIMIT) eq "warn" } {
+    utl::warn FLW 976 $message
+  } else {
+    utl::error FLW 973 $message
+  }
 }
 
 # Nets that the sweep removed have nothing left to route.
