@@ -913,9 +913,13 @@ B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest
 # B1's tracker's new flops move next to the registers whose clock leaves they take, where those lie
 # more than 20 um away (run record A1 and the first B1 ECOs, B1's tracker).
 B1_TRACKER_ECO_SETTINGS := ECO_FLOP_REACH=20
+# B1's segment patch is over the 400-cell limit after the stage's repair (436 cells, run record A1
+# and the first B1 ECOs, B1-4). The stage lays it out all the same, and sign-off reports the miss.
+B1_SEGMENT_ECO_SETTINGS := ECO_OVER_LIMIT=warn
 A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR)) \
 	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)' \
-	'B0_ECO_SETTINGS_ce_tracker=$(B1_TRACKER_ECO_SETTINGS)'
+	'B0_ECO_SETTINGS_ce_tracker=$(B1_TRACKER_ECO_SETTINGS)' \
+	'B0_ECO_SETTINGS_ce_segment=$(B1_SEGMENT_ECO_SETTINGS)'
 
 # What A1's segment is laid out on in that case: A0's routed segment and the file of choices of
 # A0's synthesis.
