@@ -313,8 +313,9 @@ relaxed.
        ``cut_stopped_row`` lane 0 sends one extra row ahead of the next
        packet's pass 0, marked tone 0, row 0, with entry 0 from the cut pass
        and entry 1 from the first row of pass 0.
-     - Fixed in A1 and B1. A cut or a packet start empties the row stages at
-       once, also while the lane is stopped.
+     - Fixed in A1 and B1. A cut removes the cut pass's parts from the row
+       stages at once, also while the lane is stopped. Rows of a pass that
+       was unpacked in full stay and leave when the lane moves.
      - Cases ``cut_stopped_row`` and ``b0_cut_stopped_row``
    * - R29
      - medium

@@ -577,6 +577,13 @@ Where requests meet
        A packet start that finds a data symbol's pilots or solve in flight
        drops that symbol's pass, and sets the overrun flag only if a pass was
        running or phasors waited.
+   * - First LTF tone of a packet while the last rows of a pass wait for a
+       stopped lane that stopped 7 cycles or less before the pass's last row
+       was due (``LANES`` = 1)
+     - The pass has ended, so this is not an overrun. Its rows leave when the
+       lane moves again, ahead of the old packet's status beat and the new
+       packet's first row. A lane that stopped 8 cycles or more before the
+       last row was due leaves the pass running, and the start cuts it.
    * - First LTF tone of a packet while the old packet's status beat waits
        for a stopped lane
      - The segment keeps the beat apart as an owed beat, with the old

@@ -54,9 +54,12 @@ Sequence of a packet
    load into all segments, and the pass of that symbol sends all 2,048 rows.
 4. A loop that closes while the previous pass is stalled by ``ready`` waits
    in a one-deep holding register. A second one, or the next packet's LTF,
-   cuts the running pass and sets the overrun flag. The cut empties the
-   segment's row stages at once, also while the lane is stopped, so that no
-   part of a cut row joins the next pass.
+   cuts the running pass and sets the overrun flag. The cut removes the cut
+   pass's parts from the segment's row stages at once, also while the lane is
+   stopped, so that no part of a cut row joins the next pass. Rows of a pass
+   that has been unpacked in full stay in the stages and leave when the lane
+   moves, also across a packet start, and the next packet's pass 0 waits for
+   them.
 5. After the packet end each segment sends a status beat. A packet start that
    finds the old packet's beat still waiting for a stopped lane keeps it
    apart as an owed beat, with that packet's length code and overrun flag,
@@ -1574,8 +1577,10 @@ A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
    * - ``eco/a1/rtl/pass_cut.patch``
      - A cut while the lane was stopped sent a mixed row (R28) and lost the
        old packet's status beat (R29).
-     - ``ce_output_pass`` empties its row stages on a cut and keeps the old
-       packet's beat apart at a packet start (Sequence of a packet).
+     - ``ce_output_pass`` removes the cut pass's parts from its row stages on
+       a cut, keeps the rows of a finished pass across a packet start, and
+       keeps the old packet's beat apart at a packet start (Sequence of a
+       packet).
    * - ``eco/a1/flow/tracker_outline.patch``
      - None
      - The tracker's flow takes A0's outline instead of one from
