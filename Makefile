@@ -1024,8 +1024,12 @@ signoff-b1: a1-sources
 	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES))
 	$(A1_MAKE) eco-b0-ce_segment eco-b0-ce_tracker synth-b0-aligned-ce_segment synth-b0-aligned-ce_tracker \
 		$(B0_VIEWS)
-	$(MAKE) frozen-lists-b1-check
 	status=0; \
+	if ! $(MAKE) frozen-lists-b1-check; then \
+		status=1; \
+		$(MAKE) frozen-lists-b1 || exit 1; \
+		echo "signoff-b1: B1's frozen tables differ from the build, so they are written to signoff/ from it and this run fails"; \
+	fi; \
 	$(MAKE) signoff-ce_segment-b1 > $(A1_SIGNOFF_DIR)/ce_segment-b0.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-b1 > $(A1_SIGNOFF_DIR)/ce_tracker-b0.log 2>&1 & tracker_pid=$$!; \
 	$(A1_MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS); top_status=$$?; \

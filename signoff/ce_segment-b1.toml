@@ -1,6 +1,6 @@
-# B1's [frozen] table, signoff/ce_segment-b1.frozen.toml, is generated from B1's segment ECO (make
-# frozen-lists-b1) and joins the includes once that ECO is built within its limit.
-include = ["signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml"]
+include = [
+  "signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml", "signoff/ce_segment-b1.frozen.toml",
+]
 design = "designs/ce_segment-b1.json"
 
 # The synthesis that the final netlist is compared with is B1's, with its operators built as A1's
