@@ -80,7 +80,7 @@
       "+test=stall_pass0",
       "+test=overrun",
       "+test=reset +then=cut_stopped_status",
-      "+test=ltf_two",
+      "+test=ltf_two +then=stopped_last_row",
       "+test=ltf_four +then=window_rounding",
       "+test=flat_shift",
       "+test=packet_spacing",

@@ -78,7 +78,7 @@
       "+test=b0_workload +then=b0_cut_stopped_row",
       "+test=b0_overrun",
       "+test=b0_reset_traffic",
-      "+test=b0_ltf_two",
+      "+test=b0_ltf_two +then=b0_stopped_last_row",
       "+test=b0_ltf_four +then=b0_window_rounding",
       "+test=b0_flat_shift",
       "+test=b0_edges_flat +then=b0_edges_sloped",

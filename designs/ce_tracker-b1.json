@@ -85,7 +85,7 @@
       "+test=b0_reset +then=b0_cut_stopped_status",
       "+test=b0_tracker_sweep +then=b0_reply_polling",
       "+test=b0_limits +then=b0_no_data",
-      "+test=b0_early_pilots_dense",
+      "+test=b0_early_pilots_dense +then=b0_stopped_last_row",
       "+test=b0_early_pilots_flush"
     ],
     "instance": "dut.u_tracker"

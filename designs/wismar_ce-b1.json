@@ -84,7 +84,7 @@
       "+test=b0_flat_shift",
       "+test=b0_symmetric +then=b0_cut_stopped_status",
       "+test=b0_threshold +then=b0_set_clear",
-      "+test=b0_reset",
+      "+test=b0_reset +then=b0_stopped_last_row",
       "+test=b0_tracker_sweep +then=b0_reply_polling",
       "+test=b0_limits +then=b0_no_data"
     ]

@@ -15,7 +15,8 @@ who had only the requirements and the documents.
 R25 was found by the testbench case written for R18.
 R26 to R29 are faults at the ports of A0 and B0, each shown by a testbench
 case, and are mended in A1 and B1 (Wismar-CE plan, section A1 and B1).
-R30 is the limit of the mend of R26.
+R30 is the limit of the mend of R26, and R34 is a fault of the mend of R28 at
+the ports of A1 and B1, shown by a testbench case.
 R31 to R33 come from a review of the A1 change by a reader who had only the
 requirements, the plan and the interface specification, and who also listed
 seven places where a verifier would have had to guess (reads in one reply
@@ -368,3 +369,17 @@ relaxed.
        against A0's 89), and the plan says that the valid bits of the line
        run on the free-running clock, as they do in the RTL.
      - Cases ``early_pilots`` and ``early_pilots_dense``
+   * - R34
+     - medium
+     - The mend of R28 empties the row stages at every packet start, also
+       when they hold the last row of a pass that has already ended. In case
+       ``stopped_last_row`` lane 1 stops 6 cycles before the last row of
+       packet A's data pass and moves again 40 cycles after packet B's first
+       LTF tone. A1 and B1 then send rows up to row 2,046 and A's status beat
+       with the overrun flag clear, and row 2,047 (tone 1023, row 1) is lost.
+       A stop 7 cycles before the last row does the same. A0 and B0 send the
+       whole pass, and a stop 8 cycles or more before the last row cuts the
+       pass with the overrun flag set in all four.
+     - Open. A packet start must leave the rows of a pass that has ended, so
+       that they leave when the lane moves.
+     - Cases ``stopped_last_row`` and ``b0_stopped_last_row``

@@ -693,6 +693,36 @@ def cut_stopped_status(stimulus):
     stopped_tail(stimulus, starts[0], STOPPED_STATUS_READY, STOPPED_STATUS_LANE)
 
 
+# Lane 1 stops a few cycles before the last row of packet A's data pass, after
+# the segment has sent that row into its row stages, and moves again only after
+# packet B's first LTF tone. Cycles count from A's first LTF tone.
+STOPPED_LAST_ROW_LANE = 1
+STOPPED_LAST_ROW_READY = (13716, 16040)
+LTF_CUT_DELAY = 3             # first LTF tone to the edge at which it cuts a pass
+
+
+def stopped_last_row(stimulus):
+    # Packet A ends after one data symbol, and packet B, without data symbols,
+    # comes at the third rule's spacing. A's data pass has ended in the segment
+    # before B starts, so every one of its rows must leave, and A's status beat
+    # keeps the overrun flag clear.
+    lanes = stimulus.lanes
+    stimulus.configure()
+    ch = channel.Channel(4201, 500, (0, 60, 140))
+    first = channel.SymbolSource(ch, 4202, noise=4.0, phase_per_symbol=0.3, slope_per_tone=-1.0e-4)
+    starts = stimulus.packet(first, 1)
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[lanes])
+    second = channel.SymbolSource(ch, 4203, noise=4.0)
+    packet_start = stimulus.packet(second, 0)[0]
+    assert starts[0] + STOPPED_LAST_ROW_READY[1] > packet_start + LTF_CUT_DELAY, 'lane moves before the cut'
+    stimulus.idle_until(stimulus.now + NO_DATA_TO_LTF[lanes])
+    stopped_tail(stimulus, starts[0], STOPPED_LAST_ROW_READY, STOPPED_LAST_ROW_LANE)
+
+    # The case runs after flat_shift, whose register check reads the tracker's
+    # results again and expects the values of the last reads in the run.
+    read_tracker_results(stimulus)
+
+
 class PilotSteering:
     """Received pilot tones of the data symbols of one packet, chosen in turn.
 
@@ -845,6 +875,7 @@ CASE_BUILDERS = {
     'reply_polling': reply_polling,
     'cut_stopped_row': cut_stopped_row,
     'cut_stopped_status': cut_stopped_status,
+    'stopped_last_row': stopped_last_row,
 }
 
 
@@ -914,6 +945,22 @@ def check_cut_stopped_status(block):
     assert words[0] == words[1] and words[0] & 1, 'status words %s' % words
 
 
+def check_stopped_last_row(block):
+    lane = block.lane[STOPPED_LAST_ROW_LANE]
+    groups = lane_groups(lane)
+    assert groups == [('pass', (0, 0), False), ('pass', (0, 1), False), ('status', None, False),
+                      ('pass', (1, 0), False), ('status', None, False)], 'lane 1 groups %s' % groups
+    words = [group.beats[0][3] for group in lane.groups if group.kind == 'status']
+    assert not words[0] & 1, 'status words %s' % words
+
+    # The pass ends at the stop, so its end on a lane that keeps moving gives
+    # the rows that were still to leave when the lane stopped.
+    stop = lane.groups[1].end_cycle
+    moving = block.lane[0].groups[1].end_cycle
+    rows_left = (moving - stop + 1) * block.lanes_parameter // 2
+    assert 0 < rows_left <= wismar_ce.STOPPED_ROWS, 'lane stops with %d rows left' % rows_left
+
+
 def check_early_pilots_dense(block):
     whole_packets(block, (0,))
     assert block.fits == [True] * 4, 'every data symbol must give a valid fit: %s' % block.fits
@@ -933,6 +980,7 @@ CASE_CHECKS = {
     'early_pilots_flush': check_early_pilots_flush,
     'cut_stopped_row': check_cut_stopped_row,
     'cut_stopped_status': check_cut_stopped_status,
+    'stopped_last_row': check_stopped_last_row,
     'limits': check_limits,
     'no_data': check_no_data,
     'ltf_four': check_ltf_four,

@@ -462,6 +462,7 @@ A0_COUNTERPARTS = {
     'b0_reply_polling': 'reply_polling',
     'b0_cut_stopped_row': 'cut_stopped_row',
     'b0_cut_stopped_status': 'cut_stopped_status',
+    'b0_stopped_last_row': 'stopped_last_row',
 }
 CASE_BUILDERS.update({name: make_cases.CASE_BUILDERS[a0_name] for name, a0_name in A0_COUNTERPARTS.items()})
 

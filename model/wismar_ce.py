@@ -20,6 +20,7 @@ ENABLE_DELAY = 3      # CONTROL write at the pins to the first beat it lets in
 PASS0_DELAY = 20      # last LTF tone in to pass 0 running
 LOOP_DELAY = 66       # last pilot in to phasors loaded (57 planned, 74 allowed)
 TIMING_MARGIN = 48    # closest a modelled race may come before the case is rejected
+STOPPED_ROWS = 4      # last rows that a stopped lane holds once the segment ends the pass, seen on A0
 
 TOP_CONTROL = 0x01
 TOP_STATUS = 0x02
@@ -200,8 +201,13 @@ class Block:
 
     def advance_passes(self, cycle, ready):
         for index, lane in enumerate(self.lane):
-            if lane.running is not None and ready[index]:
-                lane.running[1] += self.lanes_parameter
+            if lane.running is not None:
+                if ready[index]:
+                    lane.running[1] += self.lanes_parameter
+                elif (2 * 2048 - lane.running[1]) // 2 <= STOPPED_ROWS:
+                    # The last rows wait in the row stages and the output buffer, and the
+                    # segment has ended the pass, so a packet start can no longer cut it.
+                    lane.running[1] = 2 * 2048
                 if lane.running[1] >= 2 * 2048:
                     lane.running[0].end_cycle = cycle
                     lane.running = None
