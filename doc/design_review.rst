@@ -15,8 +15,9 @@ who had only the requirements and the documents.
 R25 was found by the testbench case written for R18.
 R26 to R29 are faults at the ports of A0 and B0, each shown by a testbench
 case, and are mended in A1 and B1 (Wismar-CE plan, section A1 and B1).
-R30 is the limit of the mend of R26, and R34 is a fault of the mend of R28 at
-the ports of A1 and B1, shown by a testbench case.
+R30 is the limit of the mend of R26, and R34 is a fault of the first mend of
+R28 at the ports of A1 and B1, shown by a testbench case and mended in A1 and
+B1.
 R31 to R33 come from a review of the A1 change by a reader who had only the
 requirements, the plan and the interface specification, and who also listed
 seven places where a verifier would have had to guess (reads in one reply
@@ -380,6 +381,8 @@ relaxed.
        A stop 7 cycles before the last row does the same. A0 and B0 send the
        whole pass, and a stop 8 cycles or more before the last row cuts the
        pass with the overrun flag set in all four.
-     - Open. A packet start must leave the rows of a pass that has ended, so
-       that they leave when the lane moves.
+     - Fixed in A1 and B1. Each row stage marks whether its part belongs to
+       the running pass, a cut removes only those parts, and a packet start
+       leaves the rows of a pass that has ended. The owed status beat and the
+       next packet's pass 0 wait until they have left.
      - Cases ``stopped_last_row`` and ``b0_stopped_last_row``
