@@ -1557,6 +1557,10 @@ B1's RTL is A1's with B0's patches on top, which apply unchanged.
 ``make a1-sources`` builds both in build/a1, A1's sources in build/a1/rtl/ and
 build/a1/tb/ and B1's in build/a1/build/b0/.
 A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
+B1's segment ECO takes 436 cells after the stage's repair, over the limit of
+400 cells a partition, and misses setup. The stage lays it out all the same,
+so that B1's top, sign-off and hand-off can be built, and sign-off reports
+the misses.
 
 .. list-table::
    :header-rows: 1
@@ -1600,5 +1604,7 @@ The cases ``early_pilots``, ``reply_polling``, ``cut_stopped_row`` and
 ``cut_stopped_status`` show the four faults, and their ``b0_`` versions show
 them on B0.
 A0 and B0 fail them.
+The case ``stopped_last_row`` and its ``b0_`` version show a fault of the
+first mend of R28 (R34), and A0 and B0 pass them.
 The reference model, the testbench and every other case are A0's and B0's,
 and A1 and B1 must pass them as A0 and B0 do.
