@@ -1574,6 +1574,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="the cells' Liberty files")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns a net")
     parser.add_argument("--limit", type=int, help="most cells that the patch may add")
+    parser.add_argument("--limit-warns", action="store_true",
+                        help="write a patch over the limit all the same, with a warning")
     parser.add_argument("--no-split", action="store_true",
                         help="take changed mask words as plain cones, without the mask split")
     parser.add_argument("--short-shadows", action="store_true",
@@ -1753,7 +1755,8 @@ def main():
     added = len(patch.cells) + len(patch.flops)
     if args.limit is not None and added > args.limit:
         print(f"eco_patch: {added} cells to add, over the limit of {args.limit}", file=sys.stderr)
-        return 1
+        if not args.limit_warns:
+            return 1
     return 0
 
 
