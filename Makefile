@@ -909,12 +909,13 @@ A1_SEGMENT_ECO ?=
 # B0's segment patch on A1's segment leaves out the single-load links of the mask branches that it
 # copies, reads each value from the net nearest its registers, and keeps the configuration read
 # multiplexer behind one product term (run record A1 and the first B1 ECOs, B1-3 and B1-4).
-B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest
+B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest --limit-warns
 # B1's tracker's new flops move next to the registers whose clock leaves they take, where those lie
 # more than 20 um away (run record A1 and the first B1 ECOs, B1's tracker).
 B1_TRACKER_ECO_SETTINGS := ECO_FLOP_REACH=20
-# B1's segment patch is over the 400-cell limit after the stage's repair (436 cells, run record A1
-# and the first B1 ECOs, B1-4). The stage lays it out all the same, and sign-off reports the miss.
+# B1's segment patch misses the 400-cell limit (413 cells on A1's segment of release 1.1, and 436
+# after the stage's repair on R25's, run record A1 and the first B1 ECOs, B1-4). The patch and the
+# stage are built all the same (--limit-warns above), and sign-off reports the miss.
 B1_SEGMENT_ECO_SETTINGS := ECO_OVER_LIMIT=warn
 A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR)) \
 	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)' \
