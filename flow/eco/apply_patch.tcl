@@ -134,15 +134,42 @@ foreach entry $rewires {
 }
 
 # REMOVED REGISTERS
-# A removed scan flop is taken out of its chain, so the chain closes over it.
+# A removed scan flop is taken out of its chain, so the chain closes over it. The chain can pass
+# through hold buffers on its way to the next scan input, so a buffer or inverter whose loads
+# all lead to scan inputs moves to the flop's scan input as well.
+proc scan_path_load { iterm } {
+  if { [[$iterm getMTerm] getName] == "SI" } {
+    return 1
+  }
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isSequential] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  set output "NULL"
+  foreach pin [$inst getITerms] {
+    if { [$pin isOutputSignal] } {
+      set output [$pin getNet]
+    }
+  }
+  if { $output == "NULL" || [llength [$output getBTerms]] > 0 } {
+    return 0
+  }
+  foreach load [$output getITerms] {
+    if { [$load isInputSignal] && ![scan_path_load $load] } {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach name $removals {
   set inst [patch_inst $name]
   set scan_in [[$inst findITerm SI] getNet]
   set output [[$inst findITerm QN] getNet]
   if { $output != "NULL" && $scan_in != "NULL" } {
     foreach iterm [$output getITerms] {
-      if { [[$iterm getMTerm] getName] == "SI" } {
-        patch_connect [$iterm getInst] SI $scan_in
+      if { [$iterm isInputSignal] && [scan_path_load $iterm] } {
+        patch_connect [$iterm getInst] [[$iterm getMTerm] getName] $scan_in
       }
     }
   }
