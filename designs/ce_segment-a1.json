@@ -82,7 +82,7 @@
       "+test=reset +then=cut_stopped_status",
       "+test=ltf_two +then=stopped_last_row",
       "+test=ltf_four +then=window_rounding",
-      "+test=flat_shift",
+      "+test=flat_shift +then=cut_while_moving",
       "+test=packet_spacing",
       "+test=no_packet_end",
       "+test=tracker_sweep +then=reply_polling",

@@ -80,7 +80,7 @@
       "+test=b0_reset_traffic",
       "+test=b0_ltf_two +then=b0_stopped_last_row",
       "+test=b0_ltf_four +then=b0_window_rounding",
-      "+test=b0_flat_shift",
+      "+test=b0_flat_shift +then=b0_cut_while_moving",
       "+test=b0_edges_flat +then=b0_edges_sloped",
       "+test=b0_full_band +then=b0_narrow",
       "+test=b0_symmetric +then=b0_cut_stopped_status",

@@ -81,7 +81,7 @@
       "+test=b0_reset_traffic",
       "+test=b0_ltf_two +then=b0_early_pilots",
       "+test=b0_early_pilots_flush +then=b0_ltf_four",
-      "+test=b0_flat_shift",
+      "+test=b0_flat_shift +then=b0_cut_while_moving",
       "+test=b0_symmetric +then=b0_cut_stopped_status",
       "+test=b0_threshold +then=b0_set_clear",
       "+test=b0_reset +then=b0_stopped_last_row",

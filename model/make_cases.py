@@ -723,6 +723,42 @@ def stopped_last_row(stimulus):
     read_tracker_results(stimulus)
 
 
+# Lanes 1 to 3 stop in the middle of the pass of data symbol 1 and move again
+# around the edge at which packet B's first LTF tone cuts that pass. A ready
+# that rises in cycle r moves the segment first at the edge that ends cycle
+# r + 3, so the three lanes first move one edge after the cut, at the cut and
+# one edge before it. Cycles count from A's first LTF tone.
+CUT_MOVING_EDGE = 20303
+CUT_MOVING_STOP = 15000
+CUT_MOVING_READY = {1: 20301, 2: 20300, 3: 20299}
+
+
+def cut_while_moving(stimulus):
+    # Packet A has two data symbols and a packet end, and packet B, without
+    # data symbols, follows at the third rule's spacing. The cut must remove
+    # every part of the cut pass from the row stages, or one of them joins an
+    # older part in a row.
+    lanes = stimulus.lanes
+    stimulus.configure()
+    ch = channel.Channel(4401, 500, (0, 50, 110))
+    first = channel.SymbolSource(ch, 4402, noise=4.0, phase_per_symbol=0.25, slope_per_tone=1.5e-4)
+    starts = stimulus.packet(first, 2)
+    stimulus.idle_until(starts[-1] + DATA_TO_LTF[lanes])
+    second = channel.SymbolSource(ch, 4403, noise=4.0)
+    packet_start = stimulus.packet(second, 0)[0]
+    assert packet_start + LTF_CUT_DELAY == starts[0] + CUT_MOVING_EDGE, 'the cut moves'
+    stimulus.idle_until(stimulus.now + NO_DATA_TO_LTF[lanes])
+
+    stimulus.idle_until(starts[0] + max(CUT_MOVING_READY.values()) + 2 * 2048 // lanes + DRAIN)
+    for lane, cycle in CUT_MOVING_READY.items():
+        stimulus.ready_low(lane, starts[0] + CUT_MOVING_STOP, starts[0] + cycle)
+    for target in range(2, 6):
+        stimulus.read(target, segment.STATUS)
+
+    # The case can run after flat_shift, like stopped_last_row.
+    read_tracker_results(stimulus)
+
+
 class PilotSteering:
     """Received pilot tones of the data symbols of one packet, chosen in turn.
 
@@ -876,6 +912,7 @@ CASE_BUILDERS = {
     'cut_stopped_row': cut_stopped_row,
     'cut_stopped_status': cut_stopped_status,
     'stopped_last_row': stopped_last_row,
+    'cut_while_moving': cut_while_moving,
 }
 
 
@@ -961,6 +998,18 @@ def check_stopped_last_row(block):
     assert 0 < rows_left <= wismar_ce.STOPPED_ROWS, 'lane stops with %d rows left' % rows_left
 
 
+def check_cut_while_moving(block):
+    for index in CUT_MOVING_READY:
+        groups = lane_groups(block.lane[index])
+        assert groups == [('pass', (0, 0), False), ('pass', (0, 1), False), ('pass', (0, 2), True),
+                          ('status', None, False), ('pass', (1, 0), False), ('status', None, False)], \
+            'lane %d groups %s' % (index, groups)
+        words = [group.beats[0][3] for group in block.lane[index].groups if group.kind == 'status']
+        assert words[0] & 1, 'lane %d status words %s' % (index, words)
+    groups = lane_groups(block.lane[0])
+    assert not any(may_cut for kind, label, may_cut in groups), 'lane 0 groups %s' % groups
+
+
 def check_early_pilots_dense(block):
     whole_packets(block, (0,))
     assert block.fits == [True] * 4, 'every data symbol must give a valid fit: %s' % block.fits
@@ -981,6 +1030,7 @@ CASE_CHECKS = {
     'cut_stopped_row': check_cut_stopped_row,
     'cut_stopped_status': check_cut_stopped_status,
     'stopped_last_row': check_stopped_last_row,
+    'cut_while_moving': check_cut_while_moving,
     'limits': check_limits,
     'no_data': check_no_data,
     'ltf_four': check_ltf_four,

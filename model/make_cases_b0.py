@@ -463,6 +463,7 @@ A0_COUNTERPARTS = {
     'b0_cut_stopped_row': 'cut_stopped_row',
     'b0_cut_stopped_status': 'cut_stopped_status',
     'b0_stopped_last_row': 'stopped_last_row',
+    'b0_cut_while_moving': 'cut_while_moving',
 }
 CASE_BUILDERS.update({name: make_cases.CASE_BUILDERS[a0_name] for name, a0_name in A0_COUNTERPARTS.items()})
 
