@@ -732,6 +732,17 @@ inputs.
      - 0
      - 131 cells added
      - A1 and the first B1 ECOs
+   * - R26
+     - 833f87e (A1), 3484183 (B1), fresh clone, one build folder
+     - ce_segment, ce_tracker, wismar_ce (A1, B1)
+     - ``make signoff-a1b1 RELEASE=1``, then ``make signoff-b1``, ``make handoff-a1`` and ``make handoff-b1``: A1 PASS on every sign-off and release run, scripts pass but the tracker's utilization; B1's tracker PASS, segment FAIL (slack, goals), top FAIL (slack: the segments' minimum period; levels); timing columns are sign-off's
+     - A1 +15.7, +11.4, +76.4; B1 -67.8, +4.4, +76.1 (own paths)
+     - B1 segment -1,866
+     - A1 +4.5, +8.3, +2.3; B1 +1.5, +8.1, +2.3
+     - not read
+     - 0
+     - A1 as R24; B1 segment 588 ECO cells, tracker 131
+     - Release 1.1 (R26)
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
