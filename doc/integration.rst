@@ -21,8 +21,9 @@ Clock and reset
   between packets.
 
 The figures of these notes are A1's, from the hand-off that ``make handoff-a1``
-built on the clean build R24 (``scripts/handoff_table.py``). B1's hand-off is
-not built, because B1 is not laid out (section Revisions).
+built on the build of release 1.1, R26 (``scripts/handoff_table.py``). B1's
+hand-off comes from the same build, and B1 is not signed off (section
+Revisions).
 The load of ``clk_bb`` and the macro's insertion delay come from its timing
 views (functional mode, extracted parasitics, 5% derates).
 The earliest and latest arrival are the views' clock tree paths at a 20 ps
@@ -39,20 +40,20 @@ budgets count.
      - Latest arrival (ps)
      - Mean arrival (ps)
    * - SS
-     - 3.35
-     - 443
-     - 549
-     - 522.4
+     - 3.27
+     - 453
+     - 586
+     - 538.5
    * - TT
-     - 3.53
-     - 344
-     - 424
-     - 398.4
+     - 3.45
+     - 350
+     - 445
+     - 410.8
    * - FF
-     - 3.81
-     - 288
-     - 364
-     - 328.2
+     - 3.73
+     - 291
+     - 373
+     - 338.5
 
 The chip top should clock the registers that talk to the macro's ports at the
 mean arrival, so that each port keeps the budget below.
@@ -179,12 +180,12 @@ Ports and budgets
   Output budget on ``matrix_*``: 400 ps, and the same input budget on
   ``matrix_segS_ready``. Port delays count from the mean clock arrival at the
   registers: the top's own at the top's sign-off, and all of the macro's,
-  partitions included, in flat timing. In R24 the top's own registers arrive
-  at a mean of 528.2 ps (SS) and 333.9 ps (FF), and the partitions' registers,
-  timed flat, at 538.5 to 543.3 ps in the segments and 511.2 ps in the
-  tracker (SS). The mean of all of them is about 10 ps (SS) and 12 ps (FF)
-  after the top's own, and the layout meets hold and setup with either
-  (``make clock-report-wismar_ce`` and flat timing of R24).
+  partitions included, in flat timing. In R26 the top's own registers arrive
+  at a mean of 543.7 ps (SS) and 344.3 ps (FF), and the partitions' registers,
+  timed flat, at 539.6 to 545.2 ps in the segments and 559.3 ps in the
+  tracker (SS). The mean of all of them is about 1 ps after the top's own at
+  both corners, and the layout meets hold and setup with either
+  (``make clock-report-wismar_ce`` and flat timing of R26).
 * Drivers and loads assumed at every port: ``BUFx4_ASAP7_75t_L`` and 10 fF.
 * In shift mode every port has 3.0 ns on each side.
 
@@ -209,29 +210,29 @@ The macro's figures, in ps:
      - ``matrix_segS_ready`` input max / min
      - ``matrix_*`` output max / min
    * - SS
-     - 522.4
-     - 485.0 / 559.7
-     - 889.7 / 485.0
-     - 959.7 / 485.0
-     - -159.7 / -485.0
+     - 538.5
+     - 499.7 / 577.1
+     - 907.1 / 499.7
+     - 977.1 / 499.7
+     - -177.1 / -499.7
    * - TT
-     - 398.4
-     - 370.3 / 426.6
-     - 756.6 / 370.3
-     - 826.6 / 370.3
-     - -26.6 / -370.3
+     - 410.8
+     - 382.2 / 439.5
+     - 769.5 / 382.2
+     - 839.5 / 382.2
+     - -39.5 / -382.2
    * - FF
-     - 328.2
-     - 306.0 / 350.4
-     - 680.4 / 306.0
-     - 750.4 / 306.0
-     - 49.6 / -306.0
+     - 338.5
+     - 314.5 / 361.9
+     - 691.9 / 314.5
+     - 761.9 / 314.5
+     - 38.1 / -314.5
 
 The chip top uses the file of the corner that it times, with that corner's
 Liberty and parasitics and the clock propagated.
 Note that the numbers hold only for this layout, because the arrivals move
 with every clock tree.
-Timed with the mean alone, the input paths would gain about 37 ps at SS and
+Timed with the mean alone, the input paths would gain about 39 ps at SS and
 the output paths lose as much, against the macro's sign-off.
 In shift mode, a timer that reads the kit's sequential libraries as they are
 leaves the registers behind the clock gates unclocked, because the gate's
@@ -248,7 +249,7 @@ Scan
 * ``scan_en`` is held at 0 in functional mode and at 1 in shift. The clock
   gates take it as their test enable.
 
-A1's chains in the final netlists of R24, traced by ``scripts/scan_chains.py``:
+A1's chains in the final netlists of R26, traced by ``scripts/scan_chains.py``:
 
 .. list-table::
    :header-rows: 1
@@ -257,9 +258,13 @@ A1's chains in the final netlists of R24, traced by ``scripts/scan_chains.py``:
      - Lies in
      - Flops
      - Inverted
-   * - 0 to 7
-     - ``u_segment0`` to ``u_segment3``, two each
-     - 5,417 each
+   * - 0, 2, 4, 6
+     - ``u_segment0`` to ``u_segment3``, the first chain of each
+     - 5,418
+     - no
+   * - 1, 3, 5, 7
+     - ``u_segment0`` to ``u_segment3``, the second chain of each
+     - 5,419
      - yes
    * - 8
      - ``u_tracker``
@@ -276,8 +281,8 @@ A1's chains in the final netlists of R24, traced by ``scripts/scan_chains.py``:
 
 An inverted chain shifts out the complement of the bits shifted in, because
 the kit's scan flop has only an inverted output.
-The chains hold 48,727 flops in all.
-At 100 MHz the longest chain loads in 5,417 cycles (54.2 us), and the next
+The chains hold 48,739 flops in all.
+At 100 MHz the longest chain loads in 5,419 cycles (54.2 us), and the next
 load shifts the previous contents out.
 
 Power
@@ -300,8 +305,8 @@ The specification's limit of 3% per rail is taken up entirely by the two
 levels of the macro, so none of it is left for the chip's own grid.
 The drop from the chip's supply down to the M8 crossings must be budgeted by
 the chip top on top of the macro's.
-In A1's clean build R24 the worst drop inside the macro was 1.72% on VDD and
-1.76% on VSS (the top with a segment, ``make ir-share``), as in the release
+In R26 the worst drop inside A1 was 1.71% on VDD and 1.75% on VSS (the top
+with a segment, ``make ir-share``), against 1.72 and 1.76% in the release
 build R20 of A0 and B0, so the macro uses less than its share.
 
 Revisions
@@ -309,15 +314,51 @@ Revisions
 
 A0 ships without the late changes.
 A1 and B1 are A0 and B0 with the mends of four faults at the ports, which the
-interface specification describes under Revisions. They have A0's and B0's
-outlines, pins, port budgets and register maps, and a chip top may use the
-same integration for them. A1's segments hold 10,834 scan flops and its
-tracker 3,623, where A0's hold 10,830 and 3,104, so A1's chains are those of
-the table in section Scan. No register tells A1 from A0 or B1 from B0.
-B1 is not laid out, and has no hand-off.
+interface specification describes under Revisions, and they are the
+revisions for the chip top. They have A0's and B0's outlines, pins, port
+budgets and register maps, and a chip top may use the same integration for
+them. A1's segments hold 10,837 scan flops and its tracker 3,623, where A0's
+hold 10,830 and 3,104, so A1's chains are those of the table in section Scan.
+No register tells A1 from A0 or B1 from B0.
 The figures of these notes are A1's. A0's and B0's hand-offs are built by
 ``make handoff`` and ``make handoff REVISION=B0`` and were not run on their
 release build R20.
+
+B1 is not signed off. Its segment ECO misses setup at SS by 67.8 ps inside
+the segment, so B1's macro is timed at 1.12 GHz only with that miss, and its
+ECO adds 588 cells against the limit of 400. Its tracker and its top's own
+paths meet every sign-off check (R26). B1's hand-off (``make handoff-b1``)
+comes from the same build. B1's ECOs add flops to the chains and the
+segment's removes one, so B1's chains differ from A1's (R26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain (``scan_in``, ``scan_out`` bit)
+     - Flops, A1
+     - Flops, B1
+     - Inverted, A1 / B1
+   * - 0, 2, 4, 6
+     - 5,418
+     - 5,418
+     - no / no
+   * - 1, 3, 5, 7
+     - 5,419
+     - 5,423
+     - yes / yes
+   * - 8
+     - 1,811
+     - 1,816
+     - yes / no
+   * - 9
+     - 1,812
+     - 1,820
+     - no / no
+   * - 10, 11
+     - 884
+     - 884
+     - no / no
+
 B0 has A0's pins, port budgets, scan chains and register map, and differs in
 three register fields, which the interface specification's section B0
 stepping gives in full:
@@ -419,6 +460,8 @@ both modes, for the macro and for each partition.
 ``make handoff REVISION=B0`` takes B0's layouts instead, which are the B0 ECOs
 of the partitions and the top's B0 variant laid out on their views
 (``build/pnr/LEVEL/b0``).
+``make handoff-a1`` and ``make handoff-b1`` build A1's and B1's hand-offs in
+their own tree and copy them to ``build/handoff/A1`` and ``build/handoff/B1``.
 Any input can be named on the command line (``HANDOFF_ODB_LEVEL``,
 ``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``, ``HANDOFF_GDS_LEVEL`` and
 ``HANDOFF_VIEWS_PARTITION``).

@@ -1557,10 +1557,10 @@ B1's RTL is A1's with B0's patches on top, which apply unchanged.
 ``make a1-sources`` builds both in build/a1, A1's sources in build/a1/rtl/ and
 build/a1/tb/ and B1's in build/a1/build/b0/.
 A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
-B1's segment ECO takes 436 cells after the stage's repair, over the limit of
-400 cells a partition, and misses setup. The stage lays it out all the same,
-so that B1's top, sign-off and hand-off can be built, and sign-off reports
-the misses.
+B1's segment ECO takes 588 cells after the stage's repair, over the limit of
+400 cells a partition, and misses setup by 67.8 ps (run R26). The patch and
+the stage are built all the same, so that B1's top, sign-off and hand-off
+exist, and sign-off reports the misses.
 
 .. list-table::
    :header-rows: 1
