@@ -328,7 +328,9 @@ B1 is not signed off. Its segment ECO misses setup at SS by 67.8 ps inside
 the segment, so B1's macro is timed at 1.12 GHz only with that miss, and its
 ECO adds 588 cells against the limit of 400. Its tracker and its top's own
 paths meet every sign-off check (R26). B1's hand-off (``make handoff-b1``)
-comes from the same build. B1's ECOs add flops to the chains and the
+comes from the same build. Its mean clock arrivals (538.3, 410.6 and 338.4 ps
+at SS, TT and FF) are within 0.4 ps of A1's, and its constraint files give
+its own port delays. B1's ECOs add flops to the chains and the
 segment's removes one, so B1's chains differ from A1's (R26):
 
 .. list-table::
