@@ -578,12 +578,16 @@ Where requests meet
        drops that symbol's pass, and sets the overrun flag only if a pass was
        running or phasors waited.
    * - First LTF tone of a packet while the last rows of a pass wait for a
-       stopped lane that stopped 7 cycles or less before the pass's last row
-       was due (``LANES`` = 1)
+       stopped lane that stopped 7 cycles or less (5 for pass 0) before the
+       pass's last row was due (``LANES`` = 1)
      - The pass has ended, so this is not an overrun. Its rows leave when the
        lane moves again, ahead of the old packet's status beat and the new
-       packet's first row. A lane that stopped 8 cycles or more before the
-       last row was due leaves the pass running, and the start cuts it.
+       packet's first row. A lane that stopped 8 cycles or more (6 for
+       pass 0) before the last row was due leaves the pass running, and the
+       start cuts it: the pass loses its tail and the old packet's status
+       beat carries the overrun flag. Pass 0's line lies 2 cycles earlier
+       because its rows come straight from the entry stage, so fewer of them
+       wait in the row stages once its last part is unpacked.
    * - First LTF tone of a packet while the old packet's status beat waits
        for a stopped lane
      - The segment keeps the beat apart as an owed beat, with the old

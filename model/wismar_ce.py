@@ -20,7 +20,9 @@ ENABLE_DELAY = 3      # CONTROL write at the pins to the first beat it lets in
 PASS0_DELAY = 20      # last LTF tone in to pass 0 running
 LOOP_DELAY = 66       # last pilot in to phasors loaded (57 planned, 74 allowed)
 TIMING_MARGIN = 48    # closest a modelled race may come before the case is rejected
-STOPPED_ROWS = 4      # last rows that a stopped lane holds once the segment ends the pass, seen on A0
+STOPPED_ROWS = 4      # last rows that a stopped lane holds once the segment ends a data pass, seen on A0;
+                      # pass 0 ends with 3 rows left (interface specification, Where requests meet),
+                      # which the model does not follow
 
 TOP_CONTROL = 0x01
 TOP_STATUS = 0x02
