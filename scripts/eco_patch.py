@@ -6,6 +6,7 @@ import itertools
 import os
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -219,6 +220,7 @@ class Patterns:
         self.sparse = bool(control) if sparse is None else sparse
         self.mask = (1 << count) - 1
         self.functions = {}
+        self.codes = {}                  # (cell, pin) -> the function as Python code on v[pin]
         # Registers of control take every combination of their values in turn.
         self.control = {}
         for index, key in enumerate(control):
@@ -253,6 +255,7 @@ class Patterns:
                     code = code.replace("!", "~").replace("*", "&").replace("+", "|")
                     code = re.sub(r"\b1\b", "-1", code)
                     self.functions[(cell, pin)] = eval(f"lambda v: {code}")  # noqa: S307
+                    self.codes[(cell, pin)] = code
 
     def support_bit(self, key):
         generator = random.Random(repr(("support", key)))
@@ -289,12 +292,268 @@ def values(design):
     return {endpoint: design.value(net) for endpoint, net in design.endpoints().items()}
 
 
+# PROOF
+# With --prove, every value that the patch takes from the layout, or from a cell that it has
+# already added, is proved equal to the new netlist's net it stands for, and every endpoint that
+# the patch leaves alone is proved to keep its function, each over the registers' outputs and the
+# input ports in every state, as sign-off's equivalence check compares them. Random patterns only
+# propose: a net of A1's output pass that agreed with the new one on 65,536 patterns differed in
+# a state that the patterns never took (run record A1 and the first B1 ECOs, R23). Two nets whose
+# logic is the same gates on the same inputs, buffers aside, are equal without a solver; the rest
+# go to Z3, and a net that it does not prove equal within its time limit is taken as different.
+class Term:
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term.join("and", self, other)
+
+    __rand__ = __and__
+
+    def __or__(self, other):
+        return Term.join("or", self, other)
+
+    __ror__ = __or__
+
+    def __xor__(self, other):
+        return Term.join("xor", self, other)
+
+    __rxor__ = __xor__
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+    @staticmethod
+    def join(operator, left, right):
+        return Term(f"({operator} {Term.of(left).text} {Term.of(right).text})")
+
+    @staticmethod
+    def of(value):
+        if isinstance(value, Term):
+            return value
+        if value in (0, -1):
+            return Term("true" if value == -1 else "false")
+        raise ChainError(f"constant {value} in a cell function")
+
+
+class Prover:
+    def __init__(self, patterns, timeout_ms):
+        self.patterns = patterns
+        self.identities = {}             # a net's logic, buffers aside, -> its identity
+        self.ids = {}                    # (design path, net) -> identity
+        self.checks = collections.Counter()
+        self.representatives = {}        # the patterns' values -> identities that carry them
+        self.keys = {}                   # identity -> its logic
+        self.rewired = {}                # design path -> ({(cell, pin): net of the source}, source design)
+        self.progress = True
+        try:
+            self.solver = subprocess.Popen(["z3", "-in", "-smt2"], stdin=subprocess.PIPE,
+                                           stdout=subprocess.PIPE, text=True, bufsize=1)
+        except OSError as error:
+            raise ChainError(f"z3 does not run: {error}")
+        self.send(f"(set-option :timeout {timeout_ms})")
+        self.functions = {}
+
+    def send(self, text):
+        self.solver.stdin.write(text + "\n")
+
+    def leaf(self, design, net):
+        # The same leaves as the patterns': anchors' outputs, input ports, ties, undriven nets.
+        if net.startswith("'"):
+            return ("tie", net)
+        if net in design.inputs:
+            return ("port", net)
+        if net not in design.driver:
+            return ("undriven", design.path, net)
+        cell, pin = design.driver[net]
+        if is_anchor(design.cells[cell][0]):
+            return (register_key(cell), pin)
+        return None
+
+    def rewire(self, design, sources, source_design):
+        # From here on the design's nets carry their logic with the patch's new sources in place.
+        self.rewired[design.path] = {place: (net, source_design) for place, net in sources.items()}
+        self.ids = {key: value for key, value in self.ids.items() if key[0] != design.path}
+
+    def identity(self, design, net):
+        # Worked out from the leaves up, without recursion, since cones run thousands of gates deep.
+        rewired = self.rewired.get(design.path, {})
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (design.path, current) in self.ids:
+                stack.pop()
+                continue
+            leaf = self.leaf(design, current)
+            if leaf is not None:
+                key = ("leaf",) + leaf
+            else:
+                cell, pin = design.driver[current]
+                master, pins = design.cells[cell]
+                inputs = design.logic_inputs(cell)
+                waiting = [wire for name, wire in inputs.items()
+                           if (design.path, wire) not in self.ids and (cell, name) not in rewired]
+                if waiting:
+                    stack.extend(waiting)
+                    continue
+                # A pin that the patch connects to a new source reads the source's logic.
+                input_ids = {name: self.identity(rewired[(cell, name)][1], rewired[(cell, name)][0])
+                             if (cell, name) in rewired else self.ids[(design.path, wire)]
+                             for name, wire in inputs.items()}
+                if function(master) in BUFFERS:
+                    self.ids[(design.path, current)] = input_ids["A"]
+                    stack.pop()
+                    continue
+                if (master, pin) not in self.patterns.codes:
+                    raise ChainError(f"no function of {master} pin {pin} in the libraries")
+                key = ("gate", self.patterns.codes[(master, pin)], tuple(sorted(input_ids.items())))
+            if key not in self.identities:
+                self.identities[key] = len(self.identities)
+                self.define(key, self.identities[key])
+                self.merge(design, current, self.identities[key])
+            self.ids[(design.path, current)] = self.identities[key]
+            stack.pop()
+        return self.ids[(design.path, net)]
+
+    def merge(self, design, net, number):
+        # A net with new logic that agrees on every pattern with a net seen before, and is proved
+        # equal to it, takes its identity, so that the gates behind both meet in one term and the
+        # proofs further on stay small, however differently the two syntheses built the logic.
+        signature = (design.value(net), design.support(net))
+        known = self.representatives.setdefault(signature, [])
+        for other in known[:2]:
+            if self.solve(number, other) == "unsat":
+                self.identities[self.keys[number]] = other
+                self.checks["merged"] += 1
+                return
+        known.append(number)
+
+    def define(self, key, number):
+        self.keys[number] = key
+        if key[0] == "leaf":
+            if key[1] == "tie":
+                self.send(f"(define-fun n{number} () Bool {'true' if key[2] == chr(39) + '1' else 'false'})")
+            else:
+                self.send(f"(declare-const n{number} Bool)")
+            return
+        _, code, inputs = key
+        value = self.function(code)({name: Term(f"n{identity}") for name, identity in inputs})
+        self.send(f"(define-fun n{number} () Bool {Term.of(value).text})")
+
+    def function(self, code):
+        if code not in self.functions:
+            self.functions[code] = eval(f"lambda v: {code}")  # noqa: S307
+        return self.functions[code]
+
+    def equal(self, first, first_net, second, second_net):
+        left = self.identity(first, first_net)
+        right = self.identity(second, second_net)
+        if left == right:
+            self.checks["same gates"] += 1
+            return True
+        answer = self.solve(left, right)
+        self.checks[answer] += 1
+        if self.progress and sum(self.checks.values()) % 200 == 0:
+            print(f"eco_patch: proofs so far: {self.summary()}", flush=True)
+        return answer == "unsat"
+
+    def solve(self, left, right):
+        self.send(f"(push)\n(assert (distinct n{left} n{right}))\n(check-sat)\n(pop)")
+        self.solver.stdin.flush()
+        answer = self.solver.stdout.readline().strip()
+        if answer not in ("sat", "unsat", "unknown"):
+            raise ChainError(f"z3 answered {answer!r}")
+        return answer
+
+    def summary(self):
+        return ", ".join(f"{count} {kind}" for kind, count in sorted(self.checks.items()))
+
+
+# Whether an endpoint's logic runs through a gate of the instances whose RTL changed, a gate
+# in one of them or in a generate block of it, but not in an instance inside it (u_ names: the
+# output pass's phasor generator is unchanged). Both netlists are proved equal to their RTL (sign-off's rtl check), so an
+# endpoint whose RTL logic reads none of those gates keeps its function, and only the others need
+# a proof. Registers' outputs are inputs of that logic like any other register's.
+class Touches:
+    def __init__(self, design, units):
+        self.design = design
+        self.units = set(units)
+        self.memo = {}
+
+    def inside(self, name):
+        for changed in self.units:
+            if name.startswith(changed + "."):
+                scope = unit(name[len(changed) + 1:])
+                return not any(part.startswith("u_") for part in scope.split(".") if part)
+        return False
+
+    def endpoint(self, end, net):
+        return self.inside(end[0]) or self.net(net)
+
+    def net(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = self.design.driver.get(current)
+            if driver is None or is_anchor(self.design.cells[driver[0]][0]):
+                self.memo[current] = False
+                stack.pop()
+                continue
+            cell = driver[0]
+            inputs = list(self.design.logic_inputs(cell).values())
+            waiting = [wire for wire in inputs if wire not in self.memo]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            self.memo[current] = self.inside(cell) or any(self.memo[wire] for wire in inputs)
+            stack.pop()
+        return self.memo[net]
+
+
+def prove_sources(prover, layout, new, sources, changed):
+    # With the new sources in place, every endpoint behind them must keep its function or, if
+    # changed, may take the new one. Sources in the cone of an endpoint that a proof does not
+    # keep are dropped, and the rest are proved again. Returns the sources and the changed
+    # endpoints that they give their new logic.
+    layout_nets = layout.endpoints()
+    new_nets = new.endpoints()
+    while True:
+        prover.rewire(layout, sources, new)
+        reached = set()
+        stack = [net for (cell, _) in sources for pin, net in layout.cells[cell][1].items() if pin in OUTPUT_PINS]
+        while stack:
+            net = stack.pop()
+            if net in reached:
+                continue
+            reached.add(net)
+            for cell, _ in layout.loads.get(net, []):
+                if not is_anchor(layout.cells[cell][0]):
+                    stack.extend(wire for pin, wire in layout.cells[cell][1].items() if pin in OUTPUT_PINS)
+        failing = []
+        proven = set()
+        for end, net in sorted(layout_nets.items()):
+            if net not in reached:
+                continue
+            if end in new_nets and prover.equal(layout, net, new, new_nets[end]):
+                if end in changed:
+                    proven.add(end)
+            elif end not in changed:
+                failing.append(net)
+        if not failing:
+            return sources, proven
+        cone = layout.cone(failing)
+        sources = {place: net for place, net in sources.items() if place[0] not in cone}
+
+
 # LAYOUT INDEX
 # For each balanced value, the net of the routed layout that carries it, named by its driver's pin.
 # With earliest set, of the nets that carry one value the one fewest gates from its registers and
 # ports is taken, since the first net found can lie at the far end of a register's buffer and
 # inverter tree (three gates and 170 ps after the register in A1's output pass).
-def layout_index(layout, earliest=False):
+def layout_index(layout, earliest=False, nets=None):
     levels = logic_levels(layout) if earliest else {}
     index = {}
     for net, (cell, pin) in layout.driver.items():
@@ -306,10 +565,12 @@ def layout_index(layout, earliest=False):
         buffered = function(master) in BUFFERS
         rank = (levels.get(net, 0), buffered)
         if value not in index or (rank < index[value][0] if earliest else index[value][0][1] and not buffered):
-            index[value] = (rank, ["pin", layout.odb_names[cell], pin])
+            index[value] = (rank, ["pin", layout.odb_names[cell], pin], net)
     for port in layout.inputs:
-        index.setdefault((layout.value(port), layout.support(port)), (False, ["port", port]))
-    return {value: reference for value, (_, reference) in index.items()}
+        index.setdefault((layout.value(port), layout.support(port)), (False, ["port", port], port))
+    if nets is not None:
+        nets.update({value: net for value, (_, _, net) in index.items()})
+    return {value: reference for value, (_, reference, _) in index.items()}
 
 
 def logic_levels(design):
@@ -341,16 +602,20 @@ def logic_levels(design):
 
 
 class Patch:
-    def __init__(self, new, layout, index, prefix):
+    def __init__(self, new, layout, index, prefix, prover=None, index_nets=None):
         self.new = new
         self.layout = layout
         self.registers = layout.anchors()
         self.index = index
+        self.index_nets = index_nets or {}   # value -> the layout net of its reference
+        self.prover = prover
         self.prefix = prefix
         self.cells = {}                  # new cell -> (master, [(pin, reference)])
         self.flops = {}
         self.nets = {}
         self.copies = {}                 # value -> a net that the patch adds
+        self.copied_nets = {}            # value -> the new netlist's net that the copy stands for
+        self.refused = 0                 # values that the patterns matched and the proof did not
 
     def name(self, original):
         leaf = original.rsplit(".", 1)[-1].strip("_")
@@ -361,13 +626,17 @@ class Patch:
     def reference(self, net):
         value = (self.new.value(net), self.new.support(net))
         if value in self.index:
-            return self.index[value]
+            if self.prover is None or self.prover.equal(self.layout, self.index_nets[value], self.new, net):
+                return self.index[value]
+            self.refused += 1
         if net.startswith("'"):
             return ["tie", net[1]]
         if net in self.new.inputs:
             return ["port", net]
         if value in self.copies and self.new.patterns.balanced(value[0]):
-            return self.copies[value]
+            if self.prover is None or self.prover.equal(self.new, self.copied_nets[value], self.new, net):
+                return self.copies[value]
+            self.refused += 1
         cell, pin = self.new.driver[net]
         master, pins = self.new.cells[cell]
         if is_anchor(master):
@@ -377,6 +646,7 @@ class Patch:
         else:
             self.add_cell(cell)
         self.copies[value] = ["new", self.nets[net]]
+        self.copied_nets[value] = net
         return self.copies[value]
 
     def connections(self, cell, master, pins):
@@ -1586,11 +1856,20 @@ def main():
                         help="give the upper half of the patterns sparse register outputs, as with --control")
     parser.add_argument("--earliest", action="store_true",
                         help="read each value from the net with the fewest gates before it")
+    parser.add_argument("--prove", action="store_true",
+                        help="prove every reused value and every unchanged endpoint with Z3 (needs --no-split)")
+    parser.add_argument("--prove-units", nargs="+", default=[],
+                        help="the instances whose RTL changed; with --prove, only endpoints whose logic runs through their gates are proved")
+    parser.add_argument("--prove-timeout", type=int, default=20000,
+                        help="milliseconds that Z3 may take for one proof")
     parser.add_argument("--control", nargs="+", default=[],
                         help="registers whose combinations all patterns cover, found by a first pass")
     args = parser.parse_args()
 
     sys.setrecursionlimit(100000)
+    if args.prove and (args.splice or not args.no_split):
+        print("eco_patch: --prove takes --no-split and no --splice", file=sys.stderr)
+        return 1
     try:
         count = args.patterns
         if args.control:
@@ -1607,6 +1886,23 @@ def main():
     old_ends = values(old)
     new_ends = values(new)
     changed = sorted(end for end, value in new_ends.items() if old_ends.get(end) != value)
+    prover = None
+    if args.prove:
+        # An endpoint is kept only if its function is proved unchanged in every state.
+        try:
+            prover = Prover(patterns, args.prove_timeout)
+            old_nets = old.endpoints()
+            old_touch = Touches(old, args.prove_units)
+            new_touch = Touches(new, args.prove_units)
+            changed = sorted(end for end, net in new.endpoints().items()
+                             if end in changed or end not in old_nets
+                             or ((not args.prove_units or new_touch.endpoint(end, net)
+                                  or old_touch.endpoint(end, old_nets[end]))
+                                 and not prover.equal(old, old_nets[end], new, net)))
+        except ChainError as error:
+            print(f"eco_patch: {error}", file=sys.stderr)
+            return 1
+        print(f"eco_patch: {len(changed)} endpoints changed after the proofs ({prover.summary()})")
     old_registers = old.anchors()
     new_registers = new.anchors()
     registers = layout.anchors()
@@ -1675,6 +1971,14 @@ def main():
             sources = {place: net for place, net in sources.items() if place[0] not in cone}
         else:
             sources = {}
+    proven = set()
+    if prover is not None:
+        try:
+            sources, proven = prove_sources(prover, layout, new, sources, changed)
+        except ChainError as error:
+            print(f"eco_patch: {error}", file=sys.stderr)
+            return 1
+        print(f"eco_patch: {len(sources)} new sources proved, which give {len(proven)} changed endpoints their new logic")
     layout.overrides = {place: new.value(net) for place, net in sources.items()}
     layout.overrides.update({place: source.value for place, source in split.rewires.items()})
     layout.memo = {}
@@ -1686,7 +1990,8 @@ def main():
         return 1
 
     # CONES
-    patch = Patch(new, layout, layout_index(layout, args.earliest), args.prefix)
+    index_nets = {}
+    patch = Patch(new, layout, layout_index(layout, args.earliest, index_nets), args.prefix, prover, index_nets)
     rewired = []
     for (cell, pin), net in sorted(sources.items()):
         rewired.append((layout.odb_names[cell], pin, patch.reference(net)))
@@ -1698,7 +2003,7 @@ def main():
     for key, pin in changed:
         if key not in registers:
             patch.add_flop(new_registers[key])
-        elif patched_ends.get((key, pin)) != new_ends[(key, pin)]:
+        elif ((key, pin) not in proven) if args.prove else patched_ends.get((key, pin)) != new_ends[(key, pin)]:
             cell = registers[key]
             reference = None
             if args.splice:
@@ -1750,6 +2055,8 @@ def main():
           f"{spliced} spliced")
     for name, count in sorted(units.items()):
         print(f"  {name}: {count} cells")
+    if prover is not None:
+        print(f"eco_patch: proofs: {prover.summary()}; {patch.refused} values that the patterns matched were not proved")
     for cell, pin in changed[:40]:
         print(f"  changed: {cell} {pin}")
     added = len(patch.cells) + len(patch.flops)
