@@ -12,6 +12,8 @@ include tools/b0.mk
 # A1's tree names the project's own root, and the project's own build leaves it empty.
 ECO_FROM ?=
 ECO_FROM_LEVELS := $(if $(ECO_FROM),ce_segment)
+ECO_FROM_B0_LAYOUTS := $(addprefix build/pnr/,$(addsuffix /b0/final.def,$(ECO_FROM_LEVELS)))
+ECO_FROM_B0_PATCHES := $(addprefix build/pnr/,$(addsuffix /b0/eco.patch,$(ECO_FROM_LEVELS)))
 
 LEVELS := ce_segment ce_tracker wismar_ce
 PARTITIONS := ce_segment ce_tracker
@@ -388,7 +390,7 @@ $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 # jobs, A0's top 11.2 GB with 8, and the B0 tracker's 4.2 GB with 3.
 #
 # RELEASE RUNS
-# With RELEASE = 1 (as `make signoff` sets it), each level's `signoff run --release` follows its
+# With RELEASE = 1 (as `make signoff-release-1.0` sets it), each level's `signoff run --release` follows its
 # own sign-off run and compares its figures with runs/signoff.csv, which that run has just
 # written. The release runs go into build/signoff/release/NAME, so that the levels checks of the
 # tops still read the partitions' sign-off runs. They use the cores that the tops' runs leave:
@@ -412,9 +414,13 @@ RELEASE_JOBS_wismar_ce ?= 8
 release_start = if [ "$(RELEASE)" = 1 ]; then mkdir -p $(RELEASE_DIR); \
 	$(MAKE) release-$(1) > $(RELEASE_DIR)/$(1).log 2>&1 & release_pids="$$release_pids $$!"; fi
 release_wait = for pid in $$release_pids; do wait $$pid || status=1; done
-.PHONY: signoff-a0
-signoff: RELEASE := 1
-signoff:
+.PHONY: signoff signoff-release-1.0 signoff-a0
+# The block's revisions are A1 and B1 (section A1 AND B1). Release 1.0's A0 and B0 are rebuilt
+# and signed off as that release recorded them by make signoff-release-1.0.
+signoff: signoff-a1b1
+
+signoff-release-1.0: RELEASE := 1
+signoff-release-1.0:
 	status=0; release_pids=""; \
 	$(MAKE) signoff-a0 RELEASE=1 || status=1; \
 	$(call release_start,wismar_ce); \
@@ -575,7 +581,7 @@ $(B0_ALIGNED_DIR)/%/synth.v: $(B0_ALIGNED_DIR)/%/inputs.sha
 B0_PATCHES_OUT := $(addprefix build/pnr/,$(addsuffix /b0/eco.patch,$(PARTITIONS)))
 B0_LAYOUTS := $(addprefix build/pnr/,$(addsuffix /b0/final.def,$(PARTITIONS)))
 
-$(B0_PATCHES_OUT): build/pnr/%/b0/eco.patch: build/synth/%/synth.v $(B0_SYNTH_DIR)/%/synth.v \
+$(filter-out $(ECO_FROM_B0_PATCHES),$(B0_PATCHES_OUT)): build/pnr/%/b0/eco.patch: build/synth/%/synth.v $(B0_SYNTH_DIR)/%/synth.v \
 		build/pnr/%/routed.def scripts/eco_patch.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/eco_patch.py build/synth/$*/synth.v $(B0_SYNTH_DIR)/$*/synth.v \
@@ -585,7 +591,7 @@ $(B0_PATCHES_OUT): build/pnr/%/b0/eco.patch: build/synth/%/synth.v $(B0_SYNTH_DI
 
 # The stage runs on a copy of the base's filled database, as the A0 ECO of the top does, with
 # the partition's edit (flow/eco/LEVEL.tcl) applying the patch.
-$(B0_LAYOUTS): build/pnr/%/b0/final.def: build/pnr/%/routed.def build/pnr/%/b0/eco.patch \
+$(filter-out $(ECO_FROM_B0_LAYOUTS),$(B0_LAYOUTS)): build/pnr/%/b0/final.def: build/pnr/%/routed.def build/pnr/%/b0/eco.patch \
 		flow/eco/eco.tcl flow/eco/apply_patch.tcl flow/eco/%.tcl
 	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(B0_VARIANT))
 	rm -f $(@D)/final.gds $(@D)/final.v
@@ -659,11 +665,22 @@ FROZEN_OPTIONS ?=
 .PHONY: frozen-lists frozen-lists-check $(addprefix frozen-list-,$(PARTITIONS)) \
 	$(addprefix signoff-,$(addsuffix -b0,$(PARTITIONS)))
 
+# A level laid out on the other build's layouts (ECO_FROM) starts from that build's B0 layout.
+frozen_start = $(if $(filter $(1),$(ECO_FROM_LEVELS)),build/pnr/$(1)/b0/final.def --base B0,$(FROZEN_START_PREFIX)build/pnr/$(1)/final.def)
+
 $(addprefix frozen-list-,$(PARTITIONS)): frozen-list-%: build/pnr/%/b0/final.def
 	mkdir -p $(FROZEN_OUT)
 	$(PYTHON) scripts/frozen_except.py $* --patch build/pnr/$*/b0/eco.patch \
 		--report build/pnr/$*/reports/asap7/$*/$(B0_VARIANT)/6_0_patch.txt \
-		--start $(FROZEN_START_PREFIX)build/pnr/$*/final.def $(FROZEN_OPTIONS) -o $(FROZEN_OUT)/$*-b0.frozen.toml
+		$(FROZEN_OPTIONS) --start $(call frozen_start,$*) -o $(FROZEN_OUT)/$*-b0.frozen.toml
+
+# The [frozen] table of a level laid out as an ECO on the other build's routed layout.
+.PHONY: $(addprefix frozen-list-eco-,$(ECO_FROM_LEVELS))
+$(addprefix frozen-list-eco-,$(ECO_FROM_LEVELS)): frozen-list-eco-%: build/pnr/%/routed.def
+	mkdir -p $(FROZEN_OUT)
+	$(PYTHON) scripts/frozen_except.py $* --patch build/pnr/$*/eco.patch \
+		--report build/pnr/$*/reports/asap7/$*/base/6_0_patch.txt \
+		$(FROZEN_OPTIONS) --start build/pnr/$*/final.def -o $(FROZEN_OUT)/$*-eco.frozen.toml
 
 frozen-lists: $(addprefix frozen-list-,$(PARTITIONS))
 
@@ -830,12 +847,15 @@ ECO_FROM_LIMIT := 400
 ECO_FROM_ROUTED := $(addprefix build/pnr/,$(addsuffix /routed.def,$(ECO_FROM_LEVELS)))
 ECO_FROM_CHOICES := $(addprefix $(B0_ALIGNED_DIR)/,$(addsuffix /a0/choices.txt,$(ECO_FROM_LEVELS)))
 ECO_ALIGNED_DIR := build/synth_eco_aligned
+# The instances whose RTL the change touches, through whose gates the endpoints that the patch
+# must prove unchanged run.
+ECO_FROM_CHANGED_ce_segment := u_output_pass
 
 # In A1's tree, B0's rules build B1, whose segment ECO takes the threshold swaps of its own setting
 # (flow/eco/ce_segment.tcl).
 B0_ECO_SETTINGS = $(if $(ECO_FROM),ECO_SWAP_MARGIN=60)
 
-$(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/build/pnr/%/routed.def \
+$(ECO_FROM_ROUTED): build/pnr/%/routed.def: $(ECO_ALIGNED_DIR)/%/synth.v $(ECO_FROM)/build/pnr/%/routed.def \
 		scripts/eco_patch.py flow/eco/eco.tcl flow/eco/apply_patch.tcl flow/eco/%.tcl
 	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/base)
 	rm -f build/pnr/$*/final.gds
@@ -844,9 +864,9 @@ $(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/bu
 	mv $(PNR_RESULTS)/6_1_fill.odb $(PNR_RESULTS)/6_1_base.odb
 	cp $(PNR_RESULTS)/6_1_fill.sdc $(PNR_RESULTS)/6_1_base.sdc
 	cp $(PNR_RESULTS)/6_final.spef $(PNR_RESULTS)/6_1_base.spef
-	$(PYTHON) scripts/eco_patch.py $(ECO_FROM)/build/synth/$*/synth.v build/synth/$*/synth.v \
+	$(PYTHON) scripts/eco_patch.py $(ECO_FROM)/build/synth/$*/synth.v $(ECO_ALIGNED_DIR)/$*/synth.v \
 		$(PNR_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(ECO_FROM_LIMIT) --no-split --earliest \
-		--sparse --patterns 65536 \
+		--sparse --patterns 65536 --prove --prove-units $(ECO_FROM_CHANGED_$*) \
 		-o build/pnr/$*/eco.patch.tmp | tee build/pnr/$*/eco.log
 	mv build/pnr/$*/eco.patch.tmp build/pnr/$*/eco.patch
 	ECO_REPAIR_BUFFERS=1 ECO_PATCH=$(CURDIR)/build/pnr/$*/eco.patch ECO_CELL_LIMIT=$(ECO_FROM_LIMIT) $(layout_flow) \
@@ -858,6 +878,34 @@ $(ECO_FROM_ROUTED): build/pnr/%/routed.def: build/synth/%/synth.v $(ECO_FROM)/bu
 	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
 		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=base do-6_report
 	cp $(PNR_RESULTS)/6_final.def $@
+
+# The level's B0 layout in the tree is the other build's B0 layout with the same mend, patched
+# from the other build's B0 synthesis with A0's operators to this one's, which sign-off's B0
+# configuration compares it with: in A1's tree, B1's segment is B0's routed segment with the mend
+# of its output pass, as A1's is A0's.
+$(ECO_FROM_B0_LAYOUTS): build/pnr/%/b0/final.def: $(B0_ALIGNED_DIR)/%/synth.v $(ECO_FROM)/build/pnr/%/b0/final.def \
+		$(ECO_FROM)/$(B0_ALIGNED_DIR)/%/synth.v scripts/eco_patch.py flow/eco/eco.tcl flow/eco/apply_patch.tcl \
+		flow/eco/%.tcl
+	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(B0_VARIANT))
+	rm -f $(@D)/final.gds $(@D)/final.v
+	mkdir -p $(B0_RESULTS)
+	cp $(ECO_FROM)/$(B0_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_1_base.odb
+	cp $(ECO_FROM)/$(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_1_base.sdc
+	cp $(ECO_FROM)/$(B0_RESULTS)/6_final.spef $(B0_RESULTS)/6_1_base.spef
+	$(PYTHON) scripts/eco_patch.py $(ECO_FROM)/$(B0_ALIGNED_DIR)/$*/synth.v $(B0_ALIGNED_DIR)/$*/synth.v \
+		$(ECO_FROM)/$(B0_RESULTS)/6_final.v --liberty $(LIBERTY_FILES) --limit $(ECO_FROM_LIMIT) --no-split \
+		--earliest --sparse --patterns 65536 --prove --prove-units $(ECO_FROM_CHANGED_$*) \
+		-o $(@D)/eco.patch.tmp | tee $(@D)/patch.log
+	mv $(@D)/eco.patch.tmp $(@D)/eco.patch
+	ECO_REPAIR_BUFFERS=1 ECO_PATCH=$(CURDIR)/$(@D)/eco.patch ECO_CELL_LIMIT=$(ECO_FROM_LIMIT) $(layout_flow) \
+		DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* FLOW_ROOT=$(CURDIR) \
+		FLOW_VARIANT=$(B0_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(B0_RESULTS)/6_1_fill.odb
+	cp $(B0_RESULTS)/6_1_base.sdc $(B0_RESULTS)/6_1_fill.sdc
+	cp $(B0_RESULTS)/6_1_base.sdc $(B0_RESULTS)/6_final.sdc
+	$(layout_flow) DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk WORK_HOME=$(CURDIR)/build/pnr/$* \
+		FLOW_ROOT=$(CURDIR) FLOW_VARIANT=$(B0_VARIANT) do-6_report
+	cp $(B0_RESULTS)/6_final.def $@
 
 # Such a level keeps the other build's placement, from which the tracker's floorplan takes its
 # height. Placed anew, it would empty the level's results, the ECO's with them.
@@ -889,11 +937,14 @@ $(addprefix equiv-eco-,$(ECO_FROM_LEVELS)): equiv-eco-%: build/pnr/%/final.v $(E
 	$(call equivalence,$*,$(EQUIV_DIR)/$*/eco_aligned.f,$<,-,$(EQUIV_DIR)/$*/eco,scan)
 
 # A1 AND B1
-# A1 is A0 with the mends of eco/a1, laid out anew, and B1 is B0's ECOs on A1's layouts. Both are
+# A1 is A0 with the mends of eco/a1, and B1 is B0 with the same mends. A1's segment is A0's routed
+# segment with the mend of its output pass as a layout ECO, and B1's is B0's routed segment with
+# the same mend; A1's tracker and top are laid out anew, and B1's are B0's ECOs on A1's. Both are
 # built in a tree of their own, build/a1, that holds the project's sources with A1's RTL and
 # testbench in rtl/ and tb/, and B1's patches in eco/b0: B0's, with a copy from eco/b1 in place of
 # any that had to be rebased on A1. The tree's own Makefile then builds A1 with A0's rules and B1
-# with B0's, so that A0, B0 and their records stay as release 1.0 built them. A1's feed points and
+# with B0's, and takes A0's and B0's routed segments from this build, so that A0, B0 and their
+# records stay as release 1.0 built them. A1's feed points and
 # B1's [frozen] tables are committed as signoff/LEVEL-a1.feeds.toml and signoff/LEVEL-b1.frozen.toml,
 # and the tree gets them under the names that its rules read. Files are copied into the tree only
 # where their contents change, so that the tree's date-driven stages stay valid across checkouts.
@@ -902,29 +953,36 @@ A1_STAGE := build/a1_stage
 A1_PATCHES = $(sort $(wildcard eco/a1/rtl/*.patch)) $(sort $(wildcard eco/a1/tb/*.patch)) \
 	$(sort $(wildcard eco/a1/flow/*.patch))
 A1_TREE_FOLDERS := Makefile tools flow constraints scripts designs signoff rtl tb eco model doc
-# A1's segment is laid out anew. With A1_SEGMENT_ECO=1 it is an ECO on A0's routed segment
-# instead (section LAYOUT ON ANOTHER BUILD'S LEVELS), which sign-off's equivalence check fails
-# (run record A1 and the first B1 ECOs, R23).
-A1_SEGMENT_ECO ?=
-# B0's segment patch on A1's segment leaves out the single-load links of the mask branches that it
-# copies, reads each value from the net nearest its registers, and keeps the configuration read
-# multiplexer behind one product term (run record A1 and the first B1 ECOs, B1-3 and B1-4).
+# A1's and B1's segments are ECOs on A0's and B0's routed segments (section LAYOUT ON ANOTHER
+# BUILD'S LEVELS). Release 1.1 laid A1's segment out anew and made B1's B0's patch on it, which
+# missed its ECO size and setup; that build runs at commit 3484183 (run record Release 1.1 (R26)).
+# Its two segment settings below (B1_SEGMENT_PATCH_OPTIONS, B1_SEGMENT_ECO_SETTINGS) stay for it,
+# behind A1_SEGMENT_ECO set empty, and no target of this commit's build uses them.
+A1_SEGMENT_ECO ?= 1
+# B0's segment patch on A1's new segment leaves out the single-load links of the mask branches
+# that it copies, reads each value from the net nearest its registers, and keeps the configuration
+# read multiplexer behind one product term (run record A1 and the first B1 ECOs, B1-3 and B1-4).
 B1_SEGMENT_PATCH_OPTIONS := --short-shadows --splice --earliest --limit-warns
 # B1's tracker's new flops move next to the registers whose clock leaves they take, where those lie
 # more than 20 um away (run record A1 and the first B1 ECOs, B1's tracker).
 B1_TRACKER_ECO_SETTINGS := ECO_FLOP_REACH=20
-# B1's segment patch misses the 400-cell limit (413 cells on A1's segment of release 1.1, and 436
-# after the stage's repair on R25's, run record A1 and the first B1 ECOs, B1-4). The patch and the
-# stage are built all the same (--limit-warns above), and sign-off reports the miss.
+# B0's segment patch on A1's new segment misses the 400-cell limit (413 cells in release 1.1, and
+# 436 after the stage's repair on R25's, run record A1 and the first B1 ECOs, B1-4). The patch and
+# the stage are built all the same (--limit-warns above), and sign-off reports the miss.
 B1_SEGMENT_ECO_SETTINGS := ECO_OVER_LIMIT=warn
 A1_MAKE = $(MAKE) -C $(A1_TREE) TOOL_THREADS=$(TOOL_THREADS) $(if $(A1_SEGMENT_ECO),ECO_FROM=$(CURDIR)) \
 	'B0_PATCH_OPTIONS_ce_segment=$(B1_SEGMENT_PATCH_OPTIONS)' \
 	'B0_ECO_SETTINGS_ce_tracker=$(B1_TRACKER_ECO_SETTINGS)' \
 	'B0_ECO_SETTINGS_ce_segment=$(B1_SEGMENT_ECO_SETTINGS)'
 
-# What A1's segment is laid out on in that case: A0's routed segment and the file of choices of
-# A0's synthesis.
+# What A1's segment is laid out on: A0's routed segment and the file of choices of A0's
+# synthesis; and B1's: B0's routed segment and B0's synthesis with A0's operators.
 A1_ECO_BASES := $(if $(A1_SEGMENT_ECO),gds-ce_segment $(B0_ALIGNED_DIR)/ce_segment/a0/choices.txt)
+B1_ECO_BASES := $(if $(A1_SEGMENT_ECO),eco-b0-ce_segment synth-b0-aligned-ce_segment)
+# B1's segment is then two ECOs on A0's routed segment: B0's edge smoothing, whose sign-off is B0's
+# own configuration (signoff/ce_segment-b0.toml, into build/signoff/ce_segment-b0), and the mend
+# on B0's, whose sign-off is B1's. signoff-b1 runs both, one after the other.
+B1_FIRST_ECO_SIGNOFF = $(if $(A1_SEGMENT_ECO),$(MAKE) signoff-ce_segment-b0 > $(A1_SIGNOFF_DIR)/b0_segment.log 2>&1,true)
 A1_ECO_SYNTH := $(if $(A1_SEGMENT_ECO),synth-eco-aligned-ce_segment)
 
 .PHONY: a1-tree a1-sources
@@ -1001,6 +1059,11 @@ signoff-a1: a1-sources
 	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES))
 	$(A1_MAKE) $(A1_ECO_SYNTH) gds-ce_segment gds-ce_tracker views-ce_segment views-ce_tracker
 	status=0; \
+	if [ -n "$(A1_SEGMENT_ECO)" ] && ! $(MAKE) frozen-lists-a1-check; then \
+		status=1; \
+		$(MAKE) frozen-lists-a1 || exit 1; \
+		echo "signoff-a1: A1's frozen table differs from the build, so it is written to signoff/ from it and this run fails"; \
+	fi; \
 	$(MAKE) signoff-ce_segment-a1 > $(A1_SIGNOFF_DIR)/ce_segment.log 2>&1 & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-a1 > $(A1_SIGNOFF_DIR)/ce_tracker.log 2>&1 & tracker_pid=$$!; \
 	$(A1_MAKE) gds-wismar_ce TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS) && $(A1_MAKE) feed-points-check; top_status=$$?; \
@@ -1022,7 +1085,7 @@ signoff-a1: a1-sources
 signoff-b1: a1-sources
 	command -v /usr/bin/time >/dev/null || { echo "signoff-b1: /usr/bin/time is missing"; exit 1; }
 	mkdir -p $(A1_SIGNOFF_DIR)
-	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES))
+	$(if $(A1_ECO_BASES),$(MAKE) $(A1_ECO_BASES) $(B1_ECO_BASES))
 	$(A1_MAKE) eco-b0-ce_segment eco-b0-ce_tracker synth-b0-aligned-ce_segment synth-b0-aligned-ce_tracker \
 		$(B0_VIEWS)
 	status=0; \
@@ -1031,7 +1094,8 @@ signoff-b1: a1-sources
 		$(MAKE) frozen-lists-b1 || exit 1; \
 		echo "signoff-b1: B1's frozen tables differ from the build, so they are written to signoff/ from it and this run fails"; \
 	fi; \
-	$(MAKE) signoff-ce_segment-b1 > $(A1_SIGNOFF_DIR)/ce_segment-b0.log 2>&1 & segment_pid=$$!; \
+	( $(MAKE) signoff-ce_segment-b1 > $(A1_SIGNOFF_DIR)/ce_segment-b0.log 2>&1; segment_status=$$?; \
+		$(B1_FIRST_ECO_SIGNOFF) || segment_status=1; exit $$segment_status ) & segment_pid=$$!; \
 	$(MAKE) signoff-ce_tracker-b1 > $(A1_SIGNOFF_DIR)/ce_tracker-b0.log 2>&1 & tracker_pid=$$!; \
 	$(A1_MAKE) eco-b0-wismar_ce build/pnr/wismar_ce/final.v TOOL_THREADS=$(SIGNOFF_LAYOUT_THREADS); top_status=$$?; \
 	wait $$segment_pid || status=1; \
@@ -1082,6 +1146,21 @@ frozen-lists-b1-check:
 		cmp signoff/$$partition-b1.frozen.toml $(A1_SIGNOFF_DIR)/frozen_check/$$partition-b1.frozen.toml || \
 			{ echo "the frozen table of $$partition-b1 differs from the build: run make frozen-lists-b1"; exit 1; }; \
 	done
+
+# A1's segment is an ECO on A0's routed segment, and its [frozen] table is generated in the same way.
+FROZEN_A1_DIR := $(A1_SIGNOFF_DIR)/frozen_a1
+.PHONY: frozen-lists-a1 frozen-lists-a1-check
+frozen-lists-a1:
+	rm -rf $(FROZEN_A1_DIR)
+	mkdir -p $(FROZEN_A1_DIR) $(FROZEN_B1_OUT)
+	$(A1_MAKE) frozen-list-eco-ce_segment FROZEN_OUT=$(CURDIR)/$(FROZEN_A1_DIR) \
+		'FROZEN_OPTIONS=--revision A1 --base A0 --target frozen-lists-a1'
+	cp $(FROZEN_A1_DIR)/ce_segment-eco.frozen.toml $(FROZEN_B1_OUT)/ce_segment-a1.frozen.toml
+
+frozen-lists-a1-check:
+	$(MAKE) frozen-lists-a1 FROZEN_B1_OUT=$(A1_SIGNOFF_DIR)/frozen_check
+	cmp signoff/ce_segment-a1.frozen.toml $(A1_SIGNOFF_DIR)/frozen_check/ce_segment-a1.frozen.toml || \
+		{ echo "the frozen table of ce_segment-a1 differs from the build: run make frozen-lists-a1"; exit 1; }
 
 # A1's feed points, read from the tree's layouts.
 feed-points-a1: a1-tree

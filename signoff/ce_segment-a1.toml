@@ -1,8 +1,13 @@
-include = ["signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml"]
+include = [
+  "signoff/ce_segment.limits.toml", "signoff/ce_segment.feeds.toml", "signoff/ce_segment-a1.frozen.toml",
+]
 design = "designs/ce_segment-a1.json"
 
+# A1's segment is A0's routed segment with the mend of its output pass as a layout ECO, so the
+# synthesis that the final netlist is compared with is A1's, with its operators built as A0's
+# synthesis built them (make synth-eco-aligned-ce_segment in A1's tree).
 [files]
-synth = "build/a1/build/synth/ce_segment/synth.v"
+synth = "build/a1/build/synth_eco_aligned/ce_segment/synth.v"
 def = "build/a1/build/pnr/ce_segment/final.def"
 gds = "build/a1/build/pnr/ce_segment/final.gds"
 
@@ -53,3 +58,11 @@ reason = "scan flops and chains are inserted by the layout"
 what = "unread_input"
 names = ["sequence_valid", "sequence_kind", "sequence_symbol"]
 reason = "the segment counts its symbols from its own tone lane and does not need the sequence events"
+
+# ECO SIZE
+# The mend is a layout ECO on A0's routed segment, whose start and exceptions stand in the
+# generated [frozen] table.
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400

@@ -3,9 +3,10 @@ include = [
 ]
 design = "designs/ce_segment-b1.json"
 
-# The synthesis that the final netlist is compared with is B1's, with its operators built as A1's
-# synthesis built them (make synth-b0-aligned-ce_segment in A1's tree), since the ECO keeps A1's
-# cells for all that B1 leaves unchanged.
+# B1's segment is B0's routed segment with the mend of its output pass as a layout ECO, as A1's is
+# A0's. The synthesis that the final netlist is compared with is B1's, with its operators built as
+# A0's synthesis built them (make synth-b0-aligned-ce_segment in A1's tree), since B0's layout
+# keeps A0's cells for all that B0 leaves unchanged.
 [files]
 synth = "build/a1/build/synth_b0_aligned/ce_segment/synth.v"
 def = "build/a1/build/pnr/ce_segment/b0/final.def"
@@ -60,8 +61,8 @@ names = ["sequence_valid", "sequence_kind", "sequence_symbol"]
 reason = "the segment counts its symbols from its own tone lane and does not need the sequence events"
 
 # ECO SIZE
-# In B1, B0's edge smoothing is a layout ECO on A1's routed segment, whose start and
-# exceptions stand in the generated [frozen] table.
+# B0's edge smoothing is a layout ECO on A0's routed segment (B0's own configuration), and the
+# mend a second one on B0's, whose start and exceptions stand in the generated [frozen] table.
 [[goal]]
 figure = "eco_cells"
 value = "cells_added + cells_moved"
