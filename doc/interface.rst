@@ -5,8 +5,8 @@ Wismar-CE sits between the MIMO detector and the equalizer of a 320 MHz receiver
 It takes one tone a cycle from each of four 80 MHz segments and returns the
 smoothed, phase-corrected 2x2 channel matrix of every tone.
 Everything runs on ``clk_bb`` (892.8 ps).
-This specification describes revision A1. Section Revisions gives what the
-other revisions do differently.
+This specification describes revision A1, and section B1 stepping gives what
+revision B1 adds.
 
 Top ports
 ---------
@@ -659,55 +659,24 @@ but the reset wipes their effect.
 Revisions
 ---------
 
-Release 1.0 holds A0 and B0, and B0 is A0 with two changes (section B0
+The block has two revisions, A1 and B1. B1 is A1 with two changes, edge
+smoothing in the segments and the pilot-loss flag in the tracker (section B1
 stepping).
-A1 and B1 are A0 and B0 with the mends of four faults at the ports
-(Wismar-CE plan, section A1 and B1), so B1 is A1 with B0's changes.
-A1 and B1 have A0's and B0's pins, register maps and spacing rules.
-``IDENTIFICATION`` reads 0x5743_0001 in all four, so no register tells A1
-from A0 or B1 from B0.
+``IDENTIFICATION`` reads 0x5743_0001 in both, and ``CONTROL[1]`` of a
+segment tells them apart (section B1 stepping).
+Release 1.0 held revisions A0 and B0, which keep four faults at the ports
+that A1 and B1 mend (Wismar-CE plan, section A1 and B1). They are not
+revisions of the block, and this specification does not describe them.
 
-This specification holds for A0 except in the four points below, and B0
-differs from B1 in the same four points.
-
-* Early pilots of the next symbol. A pilot of a data symbol presented within
-  29 cycles after the cycle in which all four lanes carry the last pilot
-  tones of the symbol before forms its residual with the prediction from
-  before that symbol. This needs the pilot at tone 13 or lower and its symbol
-  started soon after those last pilot tones, which the spacing rules allow
-  when a symbol holds idle cycles before its last pilot tone. The phasors of
-  that symbol's pass then differ from the tracker numerics of the plan, and
-  through the loop filter so do the later passes, ``PHASE`` and ``SLOPE``.
-* Replies. Each reply holds lane 0 for three cycles, so each reply that leaves
-  between two beats of lane 0 delays the beats behind it by up to three
-  cycles, which adds to the bounds given with ``ready`` high. A pass on lane 0
-  grows by three cycles a reply. A reply is presented within 16 cycles of its
-  read, and reads at least 16 cycles apart are never dropped. Reads during
-  passes at the minimum symbol spacing can make lane 0 fall behind until its
-  passes are cut as an overrun.
-* Cut while the lane is stopped. A pass cut while its lane is stopped can
-  leave part of a row in the segment. When the lane moves again, one extra
-  row marked tone 0, row 0 leaves ahead of the next pass, with entry 0 from
-  the cut pass and entry 1 from the next pass's first row, and the next pass
-  follows whole. With ``ready`` high the status beat after a cut by the next
-  packet's first LTF tone is presented at most 8 cycles after that tone.
-* Status beat at a packet start. A packet start that finds the old packet's
-  status beat still waiting for a stopped lane leaves the beat behind the new
-  packet's rows, and both packet ends then share one beat, which carries
-  ``STATUS`` as it stands when the beat leaves. The old packet's end gets no
-  beat of its own.
-
-B0 stepping
+B1 stepping
 -----------
 
-B0 has A0's ports, timing, spacing rules and register map, with two
+B1 has A1's ports, timing, spacing rules and register map, with two
 differences: edge smoothing in every segment and the pilot-loss flag in the
-tracker (Wismar-CE plan, section B0 stepping).
-Every B0 part has both.
-B1 has the same two differences from A1, and what this section says of B0
-holds for B1.
+tracker (Wismar-CE plan, section B0 stepping, whose changes B1 carries).
+Every B1 part has both.
 
-Segments in B0
+Segments in B1
 ~~~~~~~~~~~~~~
 
 .. list-table::
@@ -719,14 +688,14 @@ Segments in B0
      - Field
      - Access
      - Reset
-     - Meaning in B0
+     - Meaning in B1
    * - 1 to 5
      - 0x00
      - ``CONTROL``
      - [1] ``symmetric_window``
      - RW
      - 0
-     - 0 edge smoothing, 1 the symmetric window of A0
+     - 0 edge smoothing, 1 the symmetric window of A1
 
 With ``symmetric_window`` at 0, a segment smooths a tone near a null tone
 over the chosen length on the side that has room and cuts only the side that
@@ -739,34 +708,34 @@ rounding.
   code). Null tones are those below ``GUARD_LOW``, above ``GUARD_HIGH``, from
   ``DC_LOW`` to ``DC_HIGH``, and the indices below 0 and above 1023, so a
   window never reaches into the next segment.
-* Pass 0 therefore differs from A0 only at those tones.
+* Pass 0 therefore differs from A1 only at those tones.
 * A pilot within three tones of a null tone, which the pilot placement rule
   allows, gets another smoothed word and so another correlation. Through the
   tracker this moves the phasors of every segment, and the data passes can
   then differ at every tone.
 * The difference energy, the length code in ``STATUS[5:4]``, the latencies
-  and the spacing rules are A0's.
-* With ``symmetric_window`` at 1 the segment's outputs are A0's for the same
+  and the spacing rules are A1's.
+* With ``symmetric_window`` at 1 the segment's outputs are A1's for the same
   inputs and registers.
 * ``CONTROL`` is written only between packets, like the other segment
   registers (Where requests meet).
-* A 1 written to ``CONTROL[1]`` reads back as 1 on B0 and as 0 on A0, which
-  tells the steppings apart.
+* A 1 written to ``CONTROL[1]`` reads back as 1 on B1 and as 0 on A1, which
+  tells the revisions apart.
 
-Tracker in B0
+Tracker in B1
 ~~~~~~~~~~~~~
 
 The pilot-loss flag is described in the Wismar-CE plan, section B0 stepping,
 Pilot-loss flag.
 Two tracker addresses change, and everything else in this specification holds
-for both steppings.
+for both revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
-     - A0
-     - B0
+     - A1
+     - B1
    * - 0x03
      - ``STATUS``, reads 0, a write has no effect
      - ``STATUS``, RW1C, reset 0. [0] ``pilot_loss``, set when a symbol's
@@ -777,7 +746,7 @@ for both steppings.
      - ``LOSS_THRESHOLD``, RW, reset 0. [11:0] threshold. Bits 31:12 read 0
        and ignore writes.
 
-Both addresses are mapped in both steppings, so their replies have the
+Both addresses are mapped in both revisions, so their replies have the
 unmapped flag clear.
 The top's config decoder already sends addresses 0x00 to 0x07 of target 6 to
 the tracker, so nothing changes at the top.
@@ -792,8 +761,8 @@ lanes carry them in the same cycle.
   (section Registers), so it meets the compare, and so does a read presented
   in that cycle.
 
-Both delays are A0's, measured on the A0 RTL at ``WEIGHT_SUM`` and at the
-gain registers, and B0, A1 and B1 keep them.
+Both delays were measured on the RTL of release 1.0 at ``WEIGHT_SUM`` and
+at the gain registers, and A1 and B1 keep them.
 
 .. list-table::
    :header-rows: 1
@@ -814,5 +783,5 @@ every other register.
 A read presented in cycle ``b + 3``, the first after the reset (section
 Reset), returns 0 for either, and a symbol cut by the reset never sets the
 flag.
-With the threshold at 0 no symbol sets the flag, so B0 behaves as A0 at every
+With the threshold at 0 no symbol sets the flag, so B1 behaves as A1 at every
 port until another threshold is written.

@@ -1544,11 +1544,11 @@ A1 and B1
 ---------
 
 A1 is A0 with the mends of four faults at the block's ports, and B1 is B0
-with the same mends.
-A0 and B0 stay as release 1.0 built them, and A0's RTL, testbench and scripts
-are unchanged.
-The interface specification describes A1, and its section Revisions gives
-what A0 and B0 do differently at the pins.
+with the same mends. A1 and B1 are the block's two revisions.
+A0 and B0, release 1.0, keep the faults and are not revisions of the block.
+Their RTL, testbench and scripts are unchanged, since A0's and B0's routed
+segments are the bases of A1's and B1's.
+The interface specification describes A1 and B1.
 A1 and B1 have A0's and B0's pins, register maps and spacing rules.
 
 The mends are patches in eco/a1/rtl/, applied in name order to a copy of
@@ -1556,11 +1556,21 @@ rtl/ with ``patch -p1 --fuzz=0``.
 B1's RTL is A1's with B0's patches on top, which apply unchanged.
 ``make a1-sources`` builds both in build/a1, A1's sources in build/a1/rtl/ and
 build/a1/tb/ and B1's in build/a1/build/b0/.
-A1 is synthesized and laid out anew, and B1 is B0's ECOs on A1's layouts.
-B1's segment ECO takes 588 cells after the stage's repair, over the limit of
-400 cells a partition, and misses setup by 67.8 ps (run R26). The patch and
-the stage are built all the same, so that B1's top, sign-off and hand-off
-exist, and sign-off reports the misses.
+A1's segment is A0's routed segment with the mend of the output pass as a
+layout ECO, and B1's segment is B0's routed segment with the same mend, so
+that B1's segment is two ECOs on A0's layout: B0's edge smoothing and the
+mend, each within the limit of 400 cells a partition.
+``scripts/eco_patch.py --prove`` works the patch out from the synthesis that
+the layout was built from to the changed RTL's synthesis with A0's operators.
+Every value that the patch reads from the layout, and every endpoint that it
+leaves alone, is proved equal over the registers' outputs and the ports in
+every state (with Z3), so that sign-off's equivalence check, which compares
+next states in every state, finds nothing that random patterns missed.
+A1's tracker and top are synthesized and laid out anew, and B1's tracker and
+top are B0's ECOs on A1's.
+Laid out anew, A1's segment left B0's patch 413 cells and 67.8 ps of setup
+short (release 1.1, run R26), because its repair had rebuilt the mask gates
+that B0's patch reuses on A0's layout.
 
 .. list-table::
    :header-rows: 1
@@ -1598,7 +1608,8 @@ The waiting line makes the tracker larger. Synthesis gives 22,229 cells
 In A0's core of 20.09 x 257.58 um the cells then fill about 61%, where A0's
 filled 58%.
 This misses the specification's starting utilization of 58% for the tracker,
-and we keep the miss so that the top's floorplan stays A0's.
+and the miss stands so that the tracker keeps its die-area limit and the
+top's floorplan stays A0's.
 
 The cases ``early_pilots``, ``reply_polling``, ``cut_stopped_row`` and
 ``cut_stopped_status`` show the four faults, and their ``b0_`` versions show
