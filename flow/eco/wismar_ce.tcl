@@ -126,3 +126,38 @@ dict for { name pin } $drivers {
 }
 set_max_transition $limit [current_design]
 utl::info FLW 998 "ECO: [llength $::eco_resized_cells] drivers resized for slew."
+
+# PORT BUFFER GUARD
+# Sign-off wants every input port that switches to meet buffers alone. The flow buffers each bare
+# port before the clock tree (flow/scripts/port_buffers.tcl), where a repair buffer that already
+# stands alone on a port serves as its buffer, but a later setup repair may hang a gate on the
+# port's net beside it: in A1's top of R27 it left the OR2 of u_input_stage0.u_data_gate on
+# tone_seg0_valid beside rebuffer207. Such gates get one port buffer of their own here.
+set guarded {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getIoType] != "INPUT" || [$bterm getSigType] ni {SIGNAL CLOCK}
+       || $name in $::env(PORT_BUFFER_EXCLUDE) } {
+    continue
+  }
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"] {
+    if { ![regexp $::env(PORT_BUFFER_MASTERS) [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend loads $pin
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set old_net [$net getName]
+  insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins $loads -buffer_name eco_port -net_name eco_port_net
+  set new_net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets $new_net] \
+    -filter "direction == output"]]]
+  lappend ::eco_changed_nets $old_net $new_net
+  lappend ::eco_new_cells $buffer
+  lappend guarded $name
+  utl::info FLW 983 "ECO: port $name met [llength $loads] gates beside its buffers, which now sit behind $buffer."
+}
+utl::info FLW 984 "ECO: [llength $guarded] ports buffered again."
