@@ -368,9 +368,13 @@ ir-share:
 	$(PYTHON) scripts/ir_share.py $(SIGNOFF_DIR)/wismar_ce/report.json \
 		$(SIGNOFF_DIR)/ce_segment/report.json $(SIGNOFF_DIR)/ce_tracker/report.json
 
+# A level laid out as an ECO on another build's layout (ECO_FROM) is held to its own synthesis
+# with the other build's operators, the netlist that sign-off compares it with.
+layout_netlist = $(if $(filter $(1),$(ECO_FROM_LEVELS)),--netlist $(ECO_ALIGNED_DIR)/$(1)/synth.v)
+
 $(addprefix layout-checks-,$(LEVELS)): layout-checks-%: build/pnr/%/final.v
 	$(PYTHON) scripts/check_slvt.py $< --top $*
-	$(PYTHON) scripts/check_floorplan.py $*
+	$(PYTHON) scripts/check_floorplan.py $* $(call layout_netlist,$*)
 
 # FULL SIGN-OFF
 # Every level of both revisions from its sources to GDS, the sign-off command on each, the
@@ -888,7 +892,7 @@ $(ECO_FROM_B0_LAYOUTS): build/pnr/%/b0/final.def: $(B0_ALIGNED_DIR)/%/synth.v $(
 		flow/eco/%.tcl
 	rm -rf $(foreach folder,results logs reports objects,build/pnr/$*/$(folder)/asap7/$*/$(B0_VARIANT))
 	rm -f $(@D)/final.gds $(@D)/final.v
-	mkdir -p $(B0_RESULTS)
+	mkdir -p $(B0_RESULTS) $(@D)
 	cp $(ECO_FROM)/$(B0_RESULTS)/6_1_fill.odb $(B0_RESULTS)/6_1_base.odb
 	cp $(ECO_FROM)/$(B0_RESULTS)/6_1_fill.sdc $(B0_RESULTS)/6_1_base.sdc
 	cp $(ECO_FROM)/$(B0_RESULTS)/6_final.spef $(B0_RESULTS)/6_1_base.spef
