@@ -21,9 +21,10 @@ Clock and reset
   between packets.
 
 The figures of these notes are A1's, from the hand-off that ``make handoff-a1``
-built on the build of release 1.1, R26 (``scripts/handoff_table.py``). B1's
-hand-off comes from the same build, and B1 is not signed off (section
-Revisions).
+built on the build of release 1.1, R26 (``scripts/handoff_table.py``), whose
+segment was laid out anew. A1's and B1's segments are now layout ECOs on A0's
+and B0's routed segments, and no hand-off of that layout has been built yet
+(section Revisions).
 The load of ``clk_bb`` and the macro's insertion delay come from its timing
 views (functional mode, extracted parasitics, 5% derates).
 The earliest and latest arrival are the views' clock tree paths at a 20 ps
@@ -312,26 +313,22 @@ build R20 of A0 and B0, so the macro uses less than its share.
 Revisions
 ---------
 
-A0 ships without the late changes.
-A1 and B1 are A0 and B0 with the mends of four faults at the ports, which the
-interface specification describes under Revisions, and they are the
-revisions for the chip top. They have A0's and B0's outlines, pins, port
-budgets and register maps, and a chip top may use the same integration for
-them. A1's segments hold 10,837 scan flops and its tracker 3,623, where A0's
-hold 10,830 and 3,104, so A1's chains are those of the table in section Scan.
-No register tells A1 from A0 or B1 from B0.
-The figures of these notes are A1's. A0's and B0's hand-offs are built by
-``make handoff`` and ``make handoff REVISION=B0`` and were not run on their
-release build R20.
+The block's revisions are A1 and B1, and B1 is A1 with edge smoothing in the
+segments and the pilot-loss flag in the tracker (interface specification,
+section B1 stepping). They have the outlines, pins, port budgets and register
+maps of release 1.0's A0 and B0, which keep four faults at the ports that A1
+and B1 mend and are not revisions of the block. A1's segments hold 10,837
+scan flops and its tracker 3,623, so A1's chains are those of the table in
+section Scan. A1's segment is A0's routed segment with a layout ECO, and B1's
+is B0's with the same ECO; A1's tracker and top are laid out anew, and B1's
+are B0's ECOs on them.
 
-B1 is not signed off. Its segment ECO misses setup at SS by 67.8 ps inside
-the segment, so B1's macro is timed at 1.12 GHz only with that miss, and its
-ECO adds 588 cells against the limit of 400. Its tracker and its top's own
-paths meet every sign-off check (R26). B1's hand-off (``make handoff-b1``)
-comes from the same build. Its mean clock arrivals (538.3, 410.6 and 338.4 ps
-at SS, TT and FF) are within 0.4 ps of A1's, and its constraint files give
-its own port delays. B1's ECOs add flops to the chains and the
-segment's removes one, so B1's chains differ from A1's (R26):
+No clean build has yet signed off both revisions at every level: in R27, A1's
+segment and tracker passed sign-off and A1's top failed one check (a port that
+met a gate beside its buffer), which a later commit mends, and B1's top was not
+built. The hand-offs of this layout (``make handoff-a1``, ``make handoff-b1``)
+are not built yet. R26's B1, whose segment was B0's patch on A1's new segment,
+had the chains below:
 
 .. list-table::
    :header-rows: 1
@@ -361,9 +358,9 @@ segment's removes one, so B1's chains differ from A1's (R26):
      - 884
      - no / no
 
-B0 has A0's pins, port budgets, scan chains and register map, and differs in
-three register fields, which the interface specification's section B0
-stepping gives in full:
+B1 has A1's pins, port budgets and register map, and differs in three
+register fields, which the interface specification's section B1 stepping
+gives in full:
 
 .. list-table::
    :header-rows: 1
@@ -372,14 +369,14 @@ stepping gives in full:
      - Address
      - Field
      - Access, reset
-     - A0
-     - B0
+     - A1
+     - B1
    * - Segment (targets 1 to 5)
      - 0x00 ``CONTROL``
      - [1] ``symmetric_window``
      - RW, 0
      - Reads 0, and a write has no effect
-     - 0 selects edge smoothing, 1 the symmetric window of A0
+     - 0 selects edge smoothing, 1 the symmetric window of A1
    * - Tracker (target 6)
      - 0x03 ``STATUS``
      - [0] ``pilot_loss``
@@ -394,76 +391,35 @@ stepping gives in full:
      - Free, reads 0, and a write has no effect
      - Pilot-loss threshold. Bits 31:12 read 0.
 
-Firmware that serves both steppings should note the following:
+Firmware that serves both revisions should note the following:
 
-* The stepping can be read from any segment. A 1 written to ``CONTROL[1]``
-  between packets reads back as 1 on B0 and as 0 on A0. The identification
+* The revision can be read from any segment. A 1 written to ``CONTROL[1]``
+  between packets reads back as 1 on B1 and as 0 on A1. The identification
   register of the top is the same in both.
-* After reset a B0 segment smooths with edge smoothing, since
-  ``symmetric_window`` resets to 0. Writing 1 gives A0's outputs for the same
+* After reset a B1 segment smooths with edge smoothing, since
+  ``symmetric_window`` resets to 0. Writing 1 gives A1's outputs for the same
   inputs and registers.
 * After reset ``LOSS_THRESHOLD`` is 0, and no symbol sets the flag, so the
-  tracker behaves as A0's until a threshold is written.
-* Addresses 0x03 and 0x07 of the tracker are mapped in both steppings, so
+  tracker behaves as A1's until a threshold is written.
+* Addresses 0x03 and 0x07 of the tracker are mapped in both revisions, so
   their replies have the unmapped flag clear. The top's config decoder is the
   same in both, and so is every latency.
 
-The ECOs add flops to the scan chains and the segment's removes one, and the
-kit's scan flop has only an inverted output, so an odd change in a chain's
-length also turns its polarity.
-B0's chains, traced from the final netlists by ``scripts/scan_chains.py``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain (``scan_in``, ``scan_out`` bit)
-     - Lies in
-     - Flops, A0
-     - Flops, B0
-     - Inverted, A0 / B0
-   * - 0, 2, 4, 6
-     - ``u_segment0`` to ``u_segment3``, the first chain of each
-     - 5,415
-     - 5,419
-     - yes / yes
-   * - 1, 3, 5, 7
-     - ``u_segment0`` to ``u_segment3``, the second chain of each
-     - 5,415
-     - 5,415
-     - yes / yes
-   * - 8
-     - ``u_tracker``
-     - 1,552
-     - 1,554
-     - no / no
-   * - 9
-     - ``u_tracker``
-     - 1,552
-     - 1,563
-     - no / yes
-   * - 10, 11
-     - the top's own registers
-     - 884
-     - 884
-     - no / no
-
-Test patterns for A0 therefore do not load a B0 part: the lengths of chains
-0, 2, 4, 6, 8 and 9 and the polarity of chain 9 differ.
+B1's ECOs add flops to the scan chains, and the kit's scan flop has only an
+inverted output, so an odd change in a chain's length also turns its polarity:
+test patterns for A1 do not load a B1 part. B1's chains on the present layout
+come with its hand-off.
 
 Hand-off views
 --------------
 
-For each revision (A0 without the late changes, B0 with them) the chip top
-receives the GDS, the LEF abstract, Liberty views at the slow, typical and
-fast corners, the netlist, the SPEF of each corner and the constraints of
-both modes, for the macro and for each partition.
-``make handoff`` builds them from the final layout of every level into
-``build/handoff/REVISION/`` (``REVISION`` is ``A0`` by default).
-``make handoff REVISION=B0`` takes B0's layouts instead, which are the B0 ECOs
-of the partitions and the top's B0 variant laid out on their views
-(``build/pnr/LEVEL/b0``).
+For each revision (A1, and B1 with the late changes) the chip top receives
+the GDS, the LEF abstract, Liberty views at the slow, typical and fast
+corners, the netlist, the SPEF of each corner and the constraints of both
+modes, for the macro and for each partition.
 ``make handoff-a1`` and ``make handoff-b1`` build A1's and B1's hand-offs in
 their own tree and copy them to ``build/handoff/A1`` and ``build/handoff/B1``.
+``make handoff REVISION=A0`` or ``REVISION=B0`` builds release 1.0's.
 Any input can be named on the command line (``HANDOFF_ODB_LEVEL``,
 ``HANDOFF_DEF_LEVEL``, ``HANDOFF_NETLIST_LEVEL``, ``HANDOFF_GDS_LEVEL`` and
 ``HANDOFF_VIEWS_PARTITION``).

@@ -743,6 +743,39 @@ inputs.
      - 0
      - A1 as R24; B1 segment 588 ECO cells, tracker 131
      - Release 1.1 (R26)
+   * - T13
+     - working build, 74340b7 and the proof of eco_patch.py
+     - ce_segment (A1)
+     - A1's mend as a proved ECO on A0's routed segment: 197 cells and 7 flops in the patch; sign-off's slack, equiv, rtl and frozen checks pass
+     - +21.3 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - not read
+     - 0
+     - 256 cells added
+     - A1 and B1 as proved ECOs on A0 and B0
+   * - T14
+     - working build, as T13
+     - ce_segment (B1)
+     - B0's patch on T13's A1 segment (flow -27.1 ps, 385 cells), and the mend on B0's routed segment: sign-off's slack, equiv and rtl checks pass
+     - +0.7 (sign-off, the mend on B0's)
+     - 0
+     - +5.5 (sign-off)
+     - not read
+     - 0
+     - 372 cells added
+     - A1 and B1 as proved ECOs on A0 and B0
+   * - R27
+     - bd4b05b, fresh clone, empty build folder; B1 after bba4456 in the same folder
+     - ce_segment, ce_tracker, wismar_ce (A1); ce_segment, ce_tracker (B1); B0's segment
+     - ``make signoff``: A1's segment and tracker PASS on sign-off and release runs, A1's top FAIL (electrical, port_buffers); B1's part stopped at its segment's rule; after bba4456, B1's segment, B1's tracker and B0's segment PASS; B1's top run started early (power and ir not run); timing columns are sign-off's
+     - A1 +21.3, +11.4, +58.9; B1 +0.7, +4.4
+     - 0
+     - A1 +6.5, +8.3, +1.1; B1 +5.5, +8.1
+     - not read
+     - 0
+     - A1 segment 256 ECO cells; B1 segment 372 on B0's (B0's 393 on A0's), tracker 131
+     - A1 and B1 as proved ECOs on A0 and B0
 
 The pictures of P2 are ``wismar_ce_placed.png``, ``ce_segment_placed.png``
 and ``ce_tracker_placed.png`` in this folder, and the routed ones are
