@@ -185,6 +185,10 @@ added no cell. Its sign-off run was started by hand while the segments' runs
 were still going, before B1's segment report existed, so its power and ir
 checks ended in an error (``macro.report: there is no file
 build/signoff/a1/ce_segment-b0/report.json``); those two and the level check
-were run again alone once the report existed (below). B1's release runs, flat
-timing, IR share, scan shift and hand-off were not run, and neither was a
-sign-off run of A1's top with the guard.
+were run again alone once the report existed, into a folder of their own, and
+all three passed. At 03:33 UTC, 59 minutes in, the top's run had passed 24
+checks, the slack and electrical checks among them (``port_buffers``
+passes on the guarded top), and was still in its last checks (DRC
+among them); the session ended it, so it has no verdict. B1's release runs,
+flat timing, IR share, scan shift and hand-off were not run, and neither was
+a sign-off run of A1's top with the guard.

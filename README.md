@@ -30,8 +30,11 @@ as proved ECOs on A0's and B0's routed segments:
   `SIGNOFF PASS` (setup +0.7 ps, 372 cells on B0's routed segment), and so do
   B0's segment, the first of B1's two segment ECOs (393 cells on A0's), and
   B1's tracker. B1's top was built on A1's top with the mend of commit
-  832549a, and its sign-off run (section Status) is no signed-off result:
-  it started before the segment's report existed.
+  832549a (0 ECO cells). Its sign-off run had passed 24 checks, electrical
+  among them, which A1's top failed in R27, and not ended
+  when this README was written; it had started before the segment's report
+  existed, so its power and ir checks ended in an error, and both passed when
+  run again alone with the level check.
 
 ![Routed top of A1, drawn from run R26 (scripts/layout_picture.py)](runs/wismar_ce_a1_routed.png)
 
@@ -49,8 +52,8 @@ slow (SS), typical and fast (FF) corners in both modes. Release 1.0's figures
 | Target | Specification | A1, measured (R27) | B1, measured |
 |---|---|---|---|
 | Sign-off verdict | `SIGNOFF PASS` at every level | segment PASS, tracker PASS (sign-off and release runs); top **FAIL**, electrical `port_buffers` (mended by 832549a, not yet in a clean build) | segment PASS, and B0's segment, the first of its two segment ECOs, PASS; tracker PASS; top: see section Status; release runs not run |
-| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.3 ps, tracker +11.4 ps, top +58.9 ps | segment +0.7 ps, tracker +4.4 ps, top @TOPSETUP@ |
-| Hold at FF | 8 ps uncertainty | segment +6.5 ps, tracker +8.3 ps, top +1.1 ps | segment +5.5 ps, tracker +8.1 ps, top @TOPHOLD@ |
+| Setup at SS, functional mode | 892.8 ps, 27 ps uncertainty, 5% OCV | segment +21.3 ps, tracker +11.4 ps, top +58.9 ps | segment +0.7 ps, tracker +4.4 ps, top: the slack check passed, the figure not read (run unfinished) |
+| Hold at FF | 8 ps uncertainty | segment +6.5 ps, tracker +8.3 ps, top +1.1 ps | segment +5.5 ps, tracker +8.1 ps, top: as setup |
 | Flat timing across the levels | both modes, SS and FF | setup +13.48 ps (tracker), hold +0.29 ps (SS), +2.03 ps (FF); pass | not run |
 | Die area, goal of the limits | segment 34,100, tracker 5,790, top 173,000 um2 | A0's outlines: 34,069, 5,783, 172,907 um2 | frozen outlines |
 | Clock insertion at SS | port registers within 44.6 ps of the mean | segment 285.3 ps, tracker 270.1 ps, top 536.5 ps (means); port register offsets not read | tree frozen |
